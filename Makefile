@@ -32,13 +32,14 @@ export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM)/lib/$(MACRO_SINGLE)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(MACRO_DUAL)_slow_1p08V_125C.lib
 export WIRE_RC := $(PLATFORM)/setRC.tcl
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
-TIMING_FILES = flow/timing_setup.tcl $(WIRE_RC) $(SDC)
+TIMING_FILES = flow/timing_setup.tcl $(WIRE_RC) $(SDC_FILES)
 
 # Fast corner, timed from the clock tree on (the SRAMs have views at -55 C only), and the extraction rules
 export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PLATFORM)/lib/$(MACRO_SINGLE)_fast_1p32V_m55C.lib $(KIT)/sg13g2_sram/lib/$(MACRO_DUAL)_fast_1p32V_m55C.lib
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
-CORNER_FILES = flow/timing_corners.tcl flow/report_stage.tcl flow/macro_clocks.tcl $(WIRE_RC) $(SDC) /opt/signoff/sdc.tcl $(FAST_LIBS)
+CORNER_FILES = flow/timing_corners.tcl flow/report_stage.tcl flow/macro_clocks.tcl $(WIRE_RC) $(SDC_FILES) /opt/signoff/sdc.tcl \
+    $(FAST_LIBS)
 
 # Layouts of the cells and macros, and the kit's stream setup. The SRAMs' layouts hold empty placeholders for
 # some bit-cell parts.
@@ -50,7 +51,10 @@ GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_.*
 
 # Design sources
 export RTL_FILELIST := rtl/files.f
-export SDC := constraints/mdfe_func.sdc
+# Synthesis reads the functional constraints, and the layout those with the scan controls left free
+SYNTH_SDC := constraints/mdfe_func.sdc
+export SDC := constraints/mdfe_layout.sdc
+SDC_FILES := $(SDC) $(SYNTH_SDC)
 RTL_FILES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:space:]]*\#' $(RTL_FILELIST))
 
 .PHONY: synth floorplan place reports picture check-floorplan check-floorplan-fails clean FORCE
@@ -77,9 +81,9 @@ $(STAMPS)/$(1).sha256: $(2) FORCE | $(STAMPS)
 endef
 
 # Synthesis
-$(eval $(call stamp,synth,tools/synth.tcl $(RTL_FILELIST) $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl $(KIT_FILES)))
+$(eval $(call stamp,synth,tools/synth.tcl $(RTL_FILELIST) $(RTL_FILES) $(SYNTH_SDC) /opt/signoff/sdc.tcl $(KIT_FILES)))
 $(NETLIST): $(STAMPS)/synth.sha256 | $(LOGS)
-	$(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
+	SDC=$(SYNTH_SDC) $(SYNTHESIS) 2>&1 | tee $(LOGS)/synth.log
 
 # Layout stages, each from the database of the one before
 FLOW_COMMON := flow/settings.tcl $(KIT_FILES)
@@ -100,7 +104,7 @@ $(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb $(CORNER_FILES) too
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb $(CORNER_FILES) $(RCX_RULES) \
     tools/tools.mk tools/post_detail_route.tcl))
-$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/10_detail_route.odb
+$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/10_detail_route.odb
 
 # GDS: the routed DEF with the kit's cell and macro layouts
 GDS_INPUTS = scripts/merge_gds.py $(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) \
@@ -145,6 +149,37 @@ check-floorplan-fails: $(BUILD)/7_detail_place.def | $(LOGS)
 	grep -q '^FAIL macro W3: ' $(LOGS)/check_floorplan_fails.log
 	echo "check failed the wrong settings, as it must"
 
+# Routed layout: macros, supplies, routes and router violations, then the same check on a damaged copy
+ROUTED_CHECK := CHECK_SETTINGS=flow/settings.tcl CHECK_DB=$(BUILD)/final.odb \
+    CHECK_ROUTE_DRC=$(BUILD)/reports/route_drc.rpt
+.PHONY: check-routed check-routed-fails check-timing check-timing-fails
+check-routed: $(BUILD)/final.odb | $(LOGS)
+	$(ROUTED_CHECK) $(LAYOUT) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log
+
+check-routed-fails: $(BUILD)/final.odb | $(LOGS)
+	if CHECK_BREAK=1 $(ROUTED_CHECK) $(LAYOUT) scripts/check_routed.tcl > $(LOGS)/check_routed_fails.log 2>&1; then \
+	    echo "check passed a damaged layout"; exit 1; fi
+	for line in '^FAIL macro ' '^FAIL supplies: ' '^FAIL routes: ' '^FAIL router violations: '; do \
+	    grep -q "$$line" $(LOGS)/check_routed_fails.log || { echo "no '$$line' on the damaged layout"; exit 1; }; done
+	echo "check failed the damaged layout, as it must"
+
+# Routed timing of each mode against the pending list, then with broken constraints
+TIMING_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_PENDING=signoff/pending
+MODES := func shift
+check-timing: $(addprefix check-timing-,$(MODES))
+
+check-timing-%: $(BUILD)/final.odb $(BUILD)/final.spef | $(LOGS)
+	$(TIMING_CHECK) CHECK_MODE=$* CHECK_SDC=constraints/mdfe_$*.sdc $(LAYOUT) scripts/check_timing.tcl 2>&1 | \
+	    tee $(LOGS)/check_timing_$*.log
+
+check-timing-fails: $(BUILD)/final.odb $(BUILD)/final.spef | $(LOGS)
+	if $(TIMING_CHECK) CHECK_MODE=func CHECK_SDC=constraints/mdfe_func.sdc CHECK_EXTRA_SDC=tests/cases/broken_timing.sdc \
+	    $(LAYOUT) scripts/check_timing.tcl > $(LOGS)/check_timing_fails.log 2>&1; then \
+	    echo "check passed broken constraints"; exit 1; fi
+	for line in '^FAIL constraints match: ' '^FAIL unconstrained endpoints: ' '^FAIL slack setup/func/slow'; do \
+	    grep -q "$$line" $(LOGS)/check_timing_fails.log || { echo "no '$$line' with broken constraints"; exit 1; }; done
+	echo "check failed the broken constraints, as it must"
+
 clean:
 	rm -rf $(BUILD)
 
@@ -153,10 +188,18 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place check-floorplan-fails ci-early
+ci: ci-function place check-floorplan-fails ci-early route gds ci-routed
+
+# Checks of the routed block, each beside its failure run
+ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-clocks
+.PHONY: ci-routed
+ci-routed: $(ROUTED_CHECKS) $(addsuffix -fails,$(ROUTED_CHECKS))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
 ci-early: $(BUILD)/7_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
+
+# Equivalence, gate-level simulation and port clock reports, after the paths above
+include make/equivalence.mk make/gatesim.mk make/reports.mk
