@@ -32,13 +32,13 @@ export SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(PLATFORM)/lib/$(MACRO_SINGLE)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(MACRO_DUAL)_slow_1p08V_125C.lib
 export WIRE_RC := $(PLATFORM)/setRC.tcl
 KIT_FILES := $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(SLOW_LIBS)
-TIMING_FILES = flow/timing_setup.tcl $(WIRE_RC) $(SDC_FILES)
+TIMING_FILES = flow/timing_setup.tcl flow/read_parasitics.tcl $(WIRE_RC) $(SDC_FILES)
 
 # Fast corner, timed from the clock tree on (the SRAMs have views at -55 C only), and the extraction rules
 export FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(PLATFORM)/lib/$(MACRO_SINGLE)_fast_1p32V_m55C.lib $(KIT)/sg13g2_sram/lib/$(MACRO_DUAL)_fast_1p32V_m55C.lib
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
-CORNER_FILES = flow/timing_corners.tcl flow/report_stage.tcl flow/macro_clocks.tcl $(WIRE_RC) $(SDC_FILES) /opt/signoff/sdc.tcl \
+CORNER_FILES = flow/timing_corners.tcl flow/read_parasitics.tcl flow/report_stage.tcl flow/macro_clocks.tcl $(WIRE_RC) $(SDC_FILES) /opt/signoff/sdc.tcl \
     $(FAST_LIBS)
 
 # Layouts of the cells and macros, and the kit's stream setup. The SRAMs' layouts hold empty placeholders for
@@ -200,6 +200,11 @@ ci-function:
 
 ci-early: $(BUILD)/7_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
+
+# Whole sign-off of the routed block, after the project's own checks; SIGNOFF_ARGS=--record writes runs/signoff.csv
+.PHONY: signoff
+signoff: gds check-floorplan ci-routed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out build/signoff/mdfe $(SIGNOFF_ARGS)
 
 # Equivalence, gate-level simulation and port clock reports, after the paths above
 include make/equivalence.mk make/gatesim.mk make/reports.mk

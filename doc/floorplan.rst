@@ -1,7 +1,7 @@
 Floorplan and clocking
 ======================
 
-The block is one flat macro with a core of about 3,120 x 1,560 um. The six weight memories stand in
+The block is one flat macro with a core of 3,145.44 x 1,572.48 um. The six weight memories stand in
 two stacks in the north-west and north-east corners, each next to the eight lanes it feeds. The two
 profile memories sit against the north edge between the stacks, above the power unit that reads and
 writes them every cycle. The covariance and history memories, whose paths are pipelined, fill the
@@ -43,25 +43,30 @@ The macro sizes come from the kit's LEF views.
      - 1.802
 
 Note that the two-port macro is as large as the single-port one, not the 0.08 mm2 that the
-requirements estimate. The core of 3,120 x 1,560 um is 4.867 mm2, and without the macros it leaves
-3.065 mm2 for standard cells. Utilization is counted as cell area over this free area, and at 62% it
-holds 1.90 mm2 of cells, which is what the requirements give for about 105,000 cells. A die margin of
-about 20 um on every side holds the pins and the ends of the supply straps. Snapped to whole sites,
-rows and tracks it is 20.16 um at the sides and 22.68 um at the top and bottom, and with the core
-rounded to 413 rows (1,561.14 um) the die measures 3,160.32 x 1,606.50 um (5.08 mm2), the 5.0 mm2
-of the requirements. The outline is fixed at RTL
-freeze from the first synthesized cell area at 62% utilization, and until then these are planned
-figures.
+requirements estimate. Utilization is counted as standard-cell area over the core area less the
+macros. The first floorplan had a core of 3,120 x 1,561.14 um (413 rows), which leaves 3.068 mm2
+beside the macros and holds the 1.90 mm2 of cells that the requirements give for about 105,000 cells
+at 62%.
+
+The outline was fixed at RTL freeze from the cell area of the frozen netlist as placed, with scan
+flops, port buffers and placement repair in and before the clock tree: 1.949 mm2 (run r08). At 62%
+that needs 3.144 mm2 beside the 1.802 mm2 of macros, so 4.946 mm2 of core. A 2:1 rectangle of that
+area, rounded up to whole sites and rows, is 6,553 sites by 416 rows, or 3,145.44 x 1,572.48 um
+(4.946 mm2). A die margin of about 20 um on every side holds the pins and the ends of the supply
+straps. Snapped to whole sites, rows and tracks it is 20.16 um at the sides and 22.68 um at the top
+and bottom, so the die measures 3,185.76 x 1,617.84 um (5.15 mm2), about the 5.0 mm2 of the
+requirements. The clock tree, hold buffers and routing repair add about 4 points, and the routed
+block is at about 66%.
 
 Regions
 -------
 
-A weight stack is three macros with an 80 um channel under each, because every macro's pins face
-south. The stack proper runs from y 825.98 to the north edge (734.02 um). The channel under its
-lowest macro belongs to the band below. A corner pair is a covariance macro on the south edge with
-its pins facing north and a history macro above it with its pins facing south. Both open onto one
-80 um channel, and the pair is 462.68 um high. The band between stack and corner pair is then
-1,560 - 734.02 - 462.68 = 363.30 um high.
+A weight stack is three macros with an 80.82 um channel under each, because every macro's pins face
+south. The stack proper runs from y 835.38 to the north edge (737.10 um, with 1.44 um left above
+the top macro). The channel under its lowest macro belongs to the band below. A corner pair is a
+covariance macro on the south edge with its pins facing north and a history macro above it with its
+pins facing south. Both open onto one 80.82 um channel, and the pair is 463.50 um high. The band
+between stack and corner pair is then 1,572.48 - 737.10 - 463.50 = 371.88 um high.
 
 .. list-table::
    :header-rows: 1
@@ -74,44 +79,44 @@ its pins facing north and a history macro above it with its pins facing south. B
      - Contents
    * - North-west stack
      - 0 to 784.48
-     - 825.98 to 1,560
+     - 835.38 to 1,572.48
      - 0.58
      - W0 to W2 and the channels under W0 and W1
    * - North-east stack
-     - 2,335.52 to 3,120
-     - 825.98 to 1,560
+     - 2,360.64 to 3,145.44
+     - 835.38 to 1,572.48
      - 0.58
      - W3 to W5, mirrored
    * - North centre
-     - 844.50 to 1,529.99 and 1,590.01 to 2,275.50
-     - 1,340.23 to 1,560
+     - 852.96 to 1,538.45 and 1,607.04 to 2,292.53
+     - 1,349.46 to 1,572.48
      - 0.30
      - P0 and P1
    * - South-west pair
      - 0 to 784.48
-     - 0 to 462.68
+     - 0 to 463.50
      - 0.36
      - C0, H0 and their shared channel
    * - South-east pair
-     - 2,335.52 to 3,120
-     - 0 to 462.68
+     - 2,360.64 to 3,145.44
+     - 0 to 463.50
      - 0.36
      - C1, H1, mirrored
    * - West band
      - 0 to 784.48
-     - 462.68 to 825.98
+     - 463.50 to 835.38
      - 0.29
-     - West pins, register file, BIST controller, tracker and covariance store. Its top 80 um is
-       the channel of W2.
+     - West pins, register file, BIST controller, tracker and covariance store. Its top 80.82 um
+       is the channel of W2.
    * - East band
-     - 2,335.52 to 3,120
-     - 462.68 to 825.98
+     - 2,360.64 to 3,145.44
+     - 463.50 to 835.38
      - 0.29
-     - Open placement area. Its top 80 um is the channel of W5.
+     - Open placement area. Its top 80.82 um is the channel of W5.
    * - Centre
-     - 784.48 to 2,335.52
-     - 0 to 1,560, less P0 and P1
-     - 2.12
+     - 784.48 to 2,360.64
+     - 0 to 1,572.48, less P0 and P1
+     - 2.18
      - Intake and output against the south pins, lanes 0 to 7 in the west half and 8 to 15 in the
        east half, beam tree, power unit and frame end
 
@@ -141,49 +146,49 @@ on its south edge in R0, and the orientation decides which way they face.
      - ``u_weight_mem_0``
      - R0
      - 0
-     - 1,368.66
-     - South, into the channel at y 1,288.66
+     - 1,379.70
+     - South, into the channel at y 1,298.88
    * - W1
      - ``u_weight_mem_1``
      - R0
      - 0
-     - 1,097.32
-     - South, into the channel at y 1,017.32
+     - 1,107.54
+     - South, into the channel at y 1,026.72
    * - W2
      - ``u_weight_mem_2``
      - R0
      - 0
-     - 825.98
+     - 835.38
      - South, into the west band
    * - W3
      - ``u_weight_mem_3``
      - MY
-     - 2,335.52
-     - 1,368.66
+     - 2,360.64
+     - 1,379.70
      - South
    * - W4
      - ``u_weight_mem_4``
      - MY
-     - 2,335.52
-     - 1,097.32
+     - 2,360.64
+     - 1,107.54
      - South
    * - W5
      - ``u_weight_mem_5``
      - MY
-     - 2,335.52
-     - 825.98
+     - 2,360.64
+     - 835.38
      - South, into the east band
    * - P0
      - ``u_prof_mem_0``
      - R0
-     - 844.50
-     - 1,340.23
+     - 852.96
+     - 1,349.46
      - South, onto the power unit
    * - P1
      - ``u_prof_mem_1``
      - R0
-     - 1,590.01
-     - 1,340.23
+     - 1,607.04
+     - 1,349.46
      - South, onto the power unit
    * - C0
      - ``u_cov_mem_0``
@@ -195,23 +200,23 @@ on its south edge in R0, and the orientation decides which way they face.
      - ``u_hist_mem_0``
      - R0
      - 0
-     - 271.34
+     - 272.16
      - South, into the same channel
    * - C1
      - ``u_cov_mem_1``
      - R180
-     - 2,335.52
+     - 2,360.64
      - 0
      - North
    * - H1
      - ``u_hist_mem_1``
      - MY
-     - 2,335.52
-     - 271.34
+     - 2,360.64
+     - 272.16
      - South
 
-P0 and P1 are spaced evenly across the 1,551.04 um between the stacks, with 60.02 um on each side
-and between them. These gaps let the channels of W0 and W3 open east and west into the centre.
+P0 and P1 are spaced evenly across the 1,576.16 um between the stacks, with about 68.5 um on each
+side and between them. These gaps let the channels of W0 and W3 open east and west into the centre.
 
 Each channel holds its macro's read registers and their drivers. A hard placement blockage covers
 only a 5 um strip in front of the macro's pin row, to keep pin access free. The rest of the channel
@@ -220,9 +225,9 @@ is open, because the detailed placer treats a partial blockage as a hard one and
 that synthesis put in front of it, is moved right in front of its macro's data pin, since the
 macro's clock-to-output leaves only about 0.28 ns for that wire (run r03). The bands and channels are placement area
 like the centre, because the centre alone cannot hold the cells. The six channels inside the stacks
-and corner pairs add up to 0.38 mm2 and the two bands to 0.57 mm2. At a density of 70% the centre
-takes 0.7 x 2.12 = 1.48 mm2 of the 1.90 mm2, and the remaining 0.42 mm2 fills the 0.95 mm2 of
-bands and channels to about 44%. The first placement is judged on its density map against the 70%
+and corner pairs add up to 0.38 mm2 and the two bands to 0.58 mm2. At a density of 70% the centre
+takes 0.7 x 2.18 = 1.53 mm2 of the 1.95 mm2 of placed cells, and the remaining 0.42 mm2 fills the
+0.96 mm2 of bands and channels to about 44%. The first placement is judged on its density map against the 70%
 target in the centre, and the map is kept in runs/.
 
 Pins
@@ -241,14 +246,14 @@ west edge inside the west band. The north and east edges have no pins.
      - Order
    * - South
      - 266
-     - x 784.48 to 2,335.52
+     - x 784.48 to 2,360.64
      - From west to east: ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``,
        ``s_axis_tuser[0]``, ``s_axis_tuser[1]``, ``s_axis_tdata[0]`` to ``[191]``,
        ``m_axis_tdata[0]`` to ``[63]``, ``m_axis_tuser[0]``, ``m_axis_tuser[1]``,
        ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
    * - West
      - 120
-     - y 462.68 to 825.98
+     - y 463.50 to 835.38
      - From north to south in the order of the port table in the interface document (section
        "Ports")
    * - North, east
@@ -256,8 +261,8 @@ west edge inside the west band. The north and east edges have no pins.
      -
      -
 
-The south pins are spread over the open edge between the two corner pairs, 1,551 um for 266 pins, or
-about 5.8 um apart. The west pins fit the band at about 3 um apart. The pin coordinates of the placed
+The south pins are spread over the open edge between the two corner pairs, 1,576 um for 266 pins, or
+about 5.9 um apart. The west pins fit the band at about 3.1 um apart. The pin coordinates of the placed
 block are listed in the integration notes.
 
 Power grid

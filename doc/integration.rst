@@ -10,17 +10,18 @@ interface document and the section "Floorplan and clocking" of the specification
 Outline
 -------
 
-The planned outline is a rectangle of 3,160.32 x 1,606.50 um (5.08 mm2), a core of
-3,120 x 1,561.14 um with a margin of about 20 um. It is fixed at RTL freeze from the first
-synthesized cell area at 62% utilization, and the chip floorplan should treat these figures as
-planned until then. The abstract view (LEF) of the
-frozen design carries the final outline, the pins and the routing blockages.
+The outline is a rectangle of 3,185.76 x 1,617.84 um (5.15 mm2), a core of 3,145.44 x 1,572.48 um
+with a margin of 20.16 um at the sides and 22.68 um at the top and bottom. It was fixed at RTL freeze
+(RTL of commit b2fd0ba) from 62% utilization, counted as the standard-cell area of the placed
+netlist (1.949 mm2, scan flops and port buffers included, before the clock tree) over the core area
+less the macros (3.144 mm2). The derivation is in the section "Floorplan and clocking" of the
+specification. No abstract view (LEF) or timing model of the block has been written yet.
 
 Pins
 ----
 
 The streams are on the south edge and every other port on the west edge, in the west band from about
-y 488 to 845 um above the die's south-west corner. The north and east edges carry no pins.
+y 488 to 856 um above the die's south-west corner. The north and east edges carry no pins.
 
 .. list-table::
    :header-rows: 1
@@ -83,10 +84,13 @@ Clocks and timing
 
 In scan shift both clocks run at 40 ns (25 MHz). The clock latency from each clock pin to the block's
 registers comes from the routed design and is part of the timing models, and the chip's clock tree
-should balance its sinks against it. In the first routed layout (run r04) ``clk`` reaches the
-registers after 2.21 ns on average at the slow corner (2.11 to 2.53 ns) and 0.98 ns at the fast
-corner, and ``reg_clk`` after 1.02 ns and 0.43 ns. These figures move with every layout change until
-the hand-off views are written.
+should balance its sinks against it. In the routed layout of run r08, ``clk`` reaches the
+registers after 2.44 ns on average at the slow corner (2.29 to 3.11 ns) and 0.99 ns at the fast
+corner, and ``reg_clk`` after 1.00 ns and 0.42 ns. The registers behind the stream and register
+ports, which the port budgets below count from, lie closer together: within 0.41 ns of one another
+on ``clk`` (mean 2.44 ns at the slow corner, 0.97 ns at the fast one) and within 0.01 ns on
+``reg_clk``. The block keeps that spread under 0.5 ns, and ``make port-clocks`` reports it. These
+figures move with every layout change until the hand-off views are written.
 
 Every stream and register port is registered right behind its pin. The budgets below are what the
 chip may use outside the block, in both directions.

@@ -260,3 +260,11 @@ The profile unit never reads and writes one address of a profile memory in one c
 order puts 128 cells between two updates of one bin. The memories are undefined at power-up. After
 every core reset and after BIST the intake writes zeros to every weight, covariance and history
 word. Profiles need no clear, since the first range bin of each window writes its bins.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit b2fd0ba, the last change to ``rtl/``, once the routed layout and the
+sign-off reports called for no further change. The outline was fixed at the same point (section
+"Floorplan and clocking"). From then on an RTL change needs a reason from a report, a review or a
+failing test, given in its commit message.

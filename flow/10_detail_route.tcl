@@ -17,7 +17,8 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # Macro clock buffers trimmed for the lead on the extracted routes, then routed again where a cell changed
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/10_detail_route.spef
-read_spef $build/10_detail_route.spef
+source flow/read_parasitics.tcl
+read_corner_parasitics $build/10_detail_route.spef
 source flow/macro_clocks.tcl
 set macro_buffers [lmap macro $macros {string cat clk_macro_ [lindex $macro 0]}]
 unset_dont_touch $macro_buffers
@@ -53,7 +54,7 @@ write_verilog -remove_cells $fill_cells $build/final.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_corner_parasitics $build/final.spef
 set stage 10_detail_route
 source flow/report_stage.tcl
 

@@ -7,8 +7,8 @@ set design mdfe
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_sites 6500
-set core_rows 413
+set core_sites 6553
+set core_rows 416
 # Whole sites and rows from the die origin, so rows and tracks stay in step with it
 set core_margin_x 20.16
 set core_margin_y 22.68
@@ -21,18 +21,18 @@ set signal_layers {Metal2 Metal5}
 
 # Macros: label, wrapper instance, cell, orientation, x, y
 set macros {
-    {W0 u_weight_mem_0 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00 1368.36}
-    {W1 u_weight_mem_1 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00 1096.20}
-    {W2 u_weight_mem_2 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00  824.04}
-    {W3 u_weight_mem_3 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2335.20 1368.36}
-    {W4 u_weight_mem_4 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2335.20 1096.20}
-    {W5 u_weight_mem_5 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2335.20  824.04}
-    {P0 u_prof_mem_0   RM_IHPSG13_2P_512x32_c2_bm_bist R0    844.32 1338.12}
-    {P1 u_prof_mem_1   RM_IHPSG13_2P_512x32_c2_bm_bist R0   1589.76 1338.12}
+    {W0 u_weight_mem_0 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00 1379.70}
+    {W1 u_weight_mem_1 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00 1107.54}
+    {W2 u_weight_mem_2 RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00  835.38}
+    {W3 u_weight_mem_3 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2360.64 1379.70}
+    {W4 u_weight_mem_4 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2360.64 1107.54}
+    {W5 u_weight_mem_5 RM_IHPSG13_1P_512x64_c2_bm_bist MY   2360.64  835.38}
+    {P0 u_prof_mem_0   RM_IHPSG13_2P_512x32_c2_bm_bist R0    852.96 1349.46}
+    {P1 u_prof_mem_1   RM_IHPSG13_2P_512x32_c2_bm_bist R0   1607.04 1349.46}
     {C0 u_cov_mem_0    RM_IHPSG13_1P_512x64_c2_bm_bist MX      0.00    0.00}
     {H0 u_hist_mem_0   RM_IHPSG13_1P_512x64_c2_bm_bist R0      0.00  272.16}
-    {C1 u_cov_mem_1    RM_IHPSG13_1P_512x64_c2_bm_bist R180 2335.20    0.00}
-    {H1 u_hist_mem_1   RM_IHPSG13_1P_512x64_c2_bm_bist MY   2335.20  272.16}
+    {C1 u_cov_mem_1    RM_IHPSG13_1P_512x64_c2_bm_bist R180 2360.64    0.00}
+    {H1 u_hist_mem_1   RM_IHPSG13_1P_512x64_c2_bm_bist MY   2360.64  272.16}
 }
 set macro_leaf u_macro
 
@@ -48,8 +48,8 @@ set pin_layer(south) Metal4
 set pin_layer(west) Metal3
 set pin_size(south) {0.30 1.00}
 set pin_size(west) {1.00 0.30}
-set pin_span(south) {784.48 2335.20}
-set pin_span(west) {463.50 824.04}
+set pin_span(south) {784.48 2360.64}
+set pin_span(west) {463.50 835.38}
 
 # South pins from west to east
 set pins(south) {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser[0] s_axis_tuser[1]}
@@ -107,7 +107,7 @@ set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 
 
 # Placed reports
 set density_bin 100.0
-set centre_region {784.48 0.00 2335.20 1338.12}
+set centre_region {784.48 0.00 2360.64 1349.46}
 set centre_density_limit 0.70
 set stall_pattern {(^|[./])u_output[./].*stall}
 
@@ -115,6 +115,7 @@ set stall_pattern {(^|[./])u_output[./].*stall}
 # Liberty's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
 set clock_cell_pattern {^sg13g2_buf_}
+set clock_leaf_strong sg13g2_buf_16
 
 # Macro clocks, hung on a tap of the clk tree ahead of the registers' mean arrival (slow corner)
 # The tree aims at the lead plus a headroom, since routing moves the lead either way and the buffer, sized or made
@@ -136,6 +137,10 @@ set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Timing repair
 # IHP's SRAMs need hold margin at the fast corner
 set hold_margin 0.1
+# The repair on the routed wires times them at nominal capacitance, so it aims beyond the slow corner's 12% more
+# (0.43 ns on the worst lane path of r08) and keeps slew and load that far inside their limits.
+set routed_setup_margin 0.35
+set routed_limit_margin 12
 
 # Global routing: capacity kept back on each layer, more on the crowded lower ones
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -13,5 +13,8 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 source $::env(WIRE_RC)
+
+source flow/read_parasitics.tcl
+scale_wire_estimates {slow fast}
 set_dont_use $layout_dont_use
 set_routing_layers -signal [join $signal_layers -]

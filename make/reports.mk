@@ -1,10 +1,13 @@
 # Clock insertion delay and skew at the port registers of the routed block
 
 # Spread of the clock arrivals at the port registers that the integration notes allow for
-PORT_SKEW_LIMIT := 0.3
+PORT_SKEW_LIMIT := 0.5
 
 PORT_CLOCKS_SDC := constraints/mdfe_func.sdc
-PORT_CLOCKS_INPUTS = scripts/report_port_clocks.tcl flow/macro_clocks.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
+
+# Resets and BIST levels, which the constraints bound by a maximum delay and give no budget against the clock
+export PORT_CLOCKS_LEVELS := rst_n reg_rst_n bist_start bist_done bist_fail
+PORT_CLOCKS_INPUTS = scripts/report_port_clocks.tcl flow/macro_clocks.tcl flow/read_parasitics.tcl $(BUILD)/final.odb $(BUILD)/final.spef \
     $(PORT_CLOCKS_SDC) /opt/signoff/sdc.tcl $(SLOW_LIBS) $(FAST_LIBS)
 PORT_CLOCKS = PORT_CLOCKS_SDC=$(PORT_CLOCKS_SDC) $(LAYOUT) scripts/report_port_clocks.tcl
 

@@ -28,7 +28,8 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 source $::env(WIRE_RC)
-read_spef $::env(CHECK_SPEF)
+source flow/read_parasitics.tcl
+read_corner_parasitics $::env(CHECK_SPEF)
 
 # Object queries that find nothing
 # Each query command is wrapped while the constraints are read, so that a pattern that matches no object is

@@ -1,5 +1,6 @@
 # Clock insertion delay and skew at the registers behind the input ports and ahead of the output ports
-# Environment: FLOW_BUILD, THREADS, SLOW_LIBS, FAST_LIBS, PORT_CLOCKS_SDC, PORT_CLOCKS_REPORT, PORT_SKEW_LIMIT (ns)
+# Environment: FLOW_BUILD, THREADS, SLOW_LIBS, FAST_LIBS, PORT_CLOCKS_SDC, PORT_CLOCKS_REPORT, PORT_SKEW_LIMIT (ns),
+# PORT_CLOCKS_LEVELS
 
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
@@ -17,14 +18,23 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
-read_spef $build/final.spef
+source flow/read_parasitics.tcl
+read_corner_parasitics $build/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(PORT_CLOCKS_SDC)
 set_propagated_clock [all_clocks]
 source flow/macro_clocks.tcl
 
-# Ports, less the clock sources and the ends of the scan chains
+# Ports, less the clock sources, the ends of the scan chains, and the levels named in PORT_CLOCKS_LEVELS, which
+# are bounded by a maximum delay from or to their pins and have no budget against the clock
 set skipped [lmap port [get_ports {scan_in* scan_out*}] {get_full_name $port}]
+foreach name $::env(PORT_CLOCKS_LEVELS) {
+    set port [get_ports $name]
+    if {![llength $port]} {
+        error "PORT_CLOCKS_LEVELS names $name, which is no port"
+    }
+    lappend skipped [get_full_name $port]
+}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         lappend skipped [get_full_name $source]
