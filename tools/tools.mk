@@ -17,3 +17,6 @@ EQUIVALENCE := tools/equivalence.sh
 SIMULATE := poppy sim
 simulate_gates = $(SIMULATE) -nospecify --threads 4 --build-threads 4 --seed 1 +define+FUNCTIONAL +incdir+$(2) \
     --top $(1) $(3)
+
+# Commands above that CI expects on the machine
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad klayout
