@@ -188,7 +188,12 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
-ci: ci-function place check-floorplan-fails ci-early route gds ci-routed
+ci: check-tools ci-function place check-floorplan-fails ci-early route gds ci-routed
+
+.PHONY: check-tools
+check-tools:
+	for tool in $(TOOL_COMMANDS) signoff python3; do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Checks of the routed block, each beside its failure run
 ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-clocks
