@@ -104,7 +104,8 @@ $(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb $(CORNER_FILES) too
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb $(CORNER_FILES) $(RCX_RULES) \
     tools/tools.mk tools/post_detail_route.tcl))
-$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/10_detail_route.odb
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb $(CORNER_FILES) $(RCX_RULES)))
+$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/11_eco.odb
 
 # GDS: the routed DEF with the kit's cell and macro layouts
 GDS_INPUTS = scripts/merge_gds.py $(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) \

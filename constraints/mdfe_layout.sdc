@@ -18,3 +18,8 @@ set_input_delay {*}$outside -min 0.0 $chain_in
 set outside [at_mean_arrival reg_clk]
 set_input_delay {*}$outside -max 9.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[15]}]
+
+# Slew
+# A weak cell on a long net is slow and grows slower still with the slow corner's wire capacitance, so the
+# layout keeps every slew under 0.8 ns, well inside the 2.5 ns that the slow library allows.
+set_max_transition 0.8 [current_design]

@@ -1,4 +1,4 @@
-# Detailed routing, macro clock trim, fill, and the final database, DEF and netlist
+# Detailed routing, macro clock trim, repair on the extracted routes, and fill
 
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
@@ -48,13 +48,10 @@ check_antennas -report_file $reports/antenna_detail_route.rpt
 # The databases and DEFs go out before extraction, which drops the router's patches
 write_db $build/10_detail_route.odb
 write_def $build/10_detail_route.def
-file copy -force $build/10_detail_route.odb $build/final.odb
-file copy -force $build/10_detail_route.def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
-read_corner_parasitics $build/final.spef
+write_spef $build/10_detail_route_final.spef
+read_corner_parasitics $build/10_detail_route_final.spef
 set stage 10_detail_route
 source flow/report_stage.tcl
 

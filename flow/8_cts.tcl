@@ -145,44 +145,22 @@ foreach iterm [$clock_net getITerms] {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$::env(CTS_ARGS)
 
 # Clock sinks across a macro from their leaf
-# The tree builder clusters sinks by distance alone, and in r08 it hung eight sinks on a leaf on the far side of
-# a macro. The wire round the macro gave one synchronizer flop a clock slew of 307 ps. Each such sink moves to
-# the nearest leaf of the same tree, on its own side, that has room for it.
+# The tree builder clusters sinks by distance alone, and in r08 it hung up to eight sinks on a leaf on the far
+# side of a macro. The wire round the macro gave one synchronizer flop a clock slew of 307 ps. Moving such sinks
+# to another leaf made whole banks of read registers 0.8 ns late. Each such sink therefore gets a buffer of the
+# leaf's own cell beside it, fed from the net that feeds the leaf, so that it keeps the leaf's depth in the
+# tree. Sinks of one leaf within the cluster reach share one buffer.
 source flow/macro_clocks.tcl
-proc tree_root {net} {
-    global clock_cell_pattern
-    while {1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp $clock_cell_pattern [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp $clock_cell_pattern [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+set side_buffers {}
+set moved 0
+foreach leaf_buffer [$block getInsts] {
+    if {![regexp $clock_cell_pattern [[$leaf_buffer getMaster] getName]] || ![string match clkbuf* [$leaf_buffer getName]]} {
         continue
     }
-    set net [[$inst findITerm X] getNet]
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp $clock_cell_pattern [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$sinks} {
-        dict set leaves $net [concat [centre $inst] $sinks [tree_root $net]]
-    }
-}
-set moved 0
-dict for {net leaf} $leaves {
-    lassign $leaf x y
+    set net [[$leaf_buffer findITerm X] getNet]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    lassign [centre $leaf_buffer] x y
+    set own {}
     foreach iterm [$net getITerms] {
         set sink [$iterm getInst]
         if {![$iterm isInputSignal] || [regexp $clock_cell_pattern [[$sink getMaster] getName]]} {
@@ -192,52 +170,32 @@ dict for {net leaf} $leaves {
         if {![crosses_macro $x $y $sink_x $sink_y]} {
             continue
         }
-        set best ""
-        set root [lindex $leaf 3]
-        dict for {other place} $leaves {
-            lassign $place other_x other_y count other_root
-            set distance [expr {abs($other_x - $sink_x) + abs($other_y - $sink_y)}]
-            if {$other eq $net || $other_root ne $root || $count >= $cts_cluster_size
-                    || [crosses_macro $other_x $other_y $sink_x $sink_y]
-                    || ($best ne "" && $distance >= $best_distance)} {
-                continue
+        set target ""
+        foreach {side_net side_x side_y} $own {
+            if {abs($side_x - $sink_x) + abs($side_y - $sink_y) <= $clock_side_reach
+                    && ![crosses_macro $side_x $side_y $sink_x $sink_y]} {
+                set target $side_net
+                break
             }
-            set best $other
-            set best_distance $distance
         }
-        # With no such leaf, the sink gets a leaf buffer of its own beside it, fed from its old leaf, and later
-        # sinks of the tree on that side may join it
-        if {$best eq ""} {
-            set name "clkbuf_side_$moved"
-            set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_strong] $name]
-            set best [odb::dbNet_create $block "${name}_clock"]
-            $best setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $best
+        if {$target eq ""} {
+            set name "clkbuf_side_[llength $side_buffers]"
+            set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+            set target [odb::dbNet_create $block "${name}_clock"]
+            $target setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm X] connect $target
             place_at $buffer $sink_x $sink_y
-            dict set leaves $best [list $sink_x $sink_y 0 $root]
-            set best_distance 0.0
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne $clock_leaf_strong} {
-                    replace_cell [[$driver getInst] getName] $clock_leaf_strong
-                }
-            }
+            lappend side_buffers $name
+            lappend own $target $sink_x $sink_y
         }
         $iterm disconnect
-        $iterm connect $best
-        dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+        $iterm connect $target
         incr moved
-        puts [format "%s: from %s to %s, %.0f um away" [$sink getName] [$net getName] [$best getName] $best_distance]
-
-        # The leaf's buffer was sized for its own cluster, so it takes the strongest size for the longer wire
-        foreach driver [$best getITerms] {
-            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] ne $clock_leaf_strong} {
-                replace_cell [[$driver getInst] getName] $clock_leaf_strong
-            }
-        }
+        puts [format "%s: from %s to %s beside it" [$sink getName] [$net getName] [$target getName]]
     }
 }
-puts "$moved clock sinks moved to a leaf on their side of the macros"
+puts "$moved clock sinks across a macro from their leaf, on [llength $side_buffers] buffers of their own"
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

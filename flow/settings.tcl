@@ -36,8 +36,10 @@ set macros {
 }
 set macro_leaf u_macro
 
-# Rows are cut this far from a macro, to keep the Metal1 rails clear of its obstruction
-set macro_row_margin 0.96
+# Rows are cut this far from a macro. The kit wants 2.2 um of p-well between a cell's n-well, which reaches
+# 0.24 um past the cell, and the macro's n-well and buried layer at its edge (NBL.d, NW.b1). At 0.96 um the
+# DRC deck found 1,490 such markers along the macro edges (r08).
+set macro_row_margin 2.88
 
 # Hard strip in front of a macro's pins. The rest of each channel has no partial blockage, because the detailed
 # placer treats one as hard and moves every cell out of it.
@@ -115,7 +117,8 @@ set stall_pattern {(^|[./])u_output[./].*stall}
 # Liberty's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
 set clock_cell_pattern {^sg13g2_buf_}
-set clock_leaf_strong sg13g2_buf_16
+# Span of the sinks that share a buffer of their own, beside a macro, as the tree's clusters span
+set clock_side_reach 60.0
 
 # Macro clocks, hung on a tap of the clk tree ahead of the registers' mean arrival (slow corner)
 # The tree aims at the lead plus a headroom, since routing moves the lead either way and the buffer, sized or made

@@ -301,7 +301,7 @@ foreach label [array names geometry] {
             }
         }
         set outer [switch $edge {south {expr {$y0 - $cy0}} north {expr {$cy1 - $y1}} west {expr {$x0 - $cx0}} east {expr {$cx1 - $x1}}}]
-        if {$best ne "" && $best > $row_height + 1.0 && $best < $outer - $tolerance} {
+        if {$best ne "" && $best > $row_height + $macro_row_margin && $best < $outer - $tolerance} {
             lappend wide [format "%s %s %.2f" $label $edge $best]
         }
     }
