@@ -49,14 +49,14 @@ beside the macros and holds the 1.90 mm2 of cells that the requirements give for
 at 62%.
 
 The outline was fixed at RTL freeze from the cell area of the frozen netlist as placed, with scan
-flops, port buffers and placement repair in and before the clock tree: 1.949 mm2 (run r08). At 62%
+flops, port buffers and placement repair in and before the clock tree: 1.949 mm2 (run r07). At 62%
 that needs 3.144 mm2 beside the 1.802 mm2 of macros, so 4.946 mm2 of core. A 2:1 rectangle of that
 area, rounded up to whole sites and rows, is 6,553 sites by 416 rows, or 3,145.44 x 1,572.48 um
 (4.946 mm2). A die margin of about 20 um on every side holds the pins and the ends of the supply
 straps. Snapped to whole sites, rows and tracks it is 20.16 um at the sides and 22.68 um at the top
 and bottom, so the die measures 3,185.76 x 1,617.84 um (5.15 mm2), about the 5.0 mm2 of the
-requirements. The clock tree, hold buffers and routing repair add about 4 points, and the routed
-block is at about 66%.
+requirements. The layout's slew limit adds buffers in placement (63.7% placed in run r09), and the
+clock tree, hold buffers and routing repair bring the routed block to about 67%.
 
 Regions
 -------
@@ -217,6 +217,10 @@ on its south edge in R0, and the orientation decides which way they face.
 
 P0 and P1 are spaced evenly across the 1,576.16 um between the stacks, with about 68.5 um on each
 side and between them. These gaps let the channels of W0 and W3 open east and west into the centre.
+
+Rows stop 2.88 um short of every macro, because the kit wants 2.2 um of p-well between a cell's
+n-well, which reaches 0.24 um past the cell, and the n-well and buried layer at a macro's edge
+(rules NW.b1 and NBL.d).
 
 Each channel holds its macro's read registers and their drivers. A hard placement blockage covers
 only a 5 um strip in front of the macro's pin row, to keep pin access free. The rest of the channel

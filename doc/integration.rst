@@ -84,11 +84,11 @@ Clocks and timing
 
 In scan shift both clocks run at 40 ns (25 MHz). The clock latency from each clock pin to the block's
 registers comes from the routed design and is part of the timing models, and the chip's clock tree
-should balance its sinks against it. In the routed layout of run r08, ``clk`` reaches the
-registers after 2.44 ns on average at the slow corner (2.29 to 3.11 ns) and 0.99 ns at the fast
-corner, and ``reg_clk`` after 1.00 ns and 0.42 ns. The registers behind the stream and register
-ports, which the port budgets below count from, lie closer together: within 0.41 ns of one another
-on ``clk`` (mean 2.44 ns at the slow corner, 0.97 ns at the fast one) and within 0.01 ns on
+should balance its sinks against it. In the routed layout of run r09, ``clk`` reaches the
+registers after 2.07 ns on average at the slow corner (1.97 to 2.35 ns) and 0.86 ns at the fast
+corner, and ``reg_clk`` after 1.11 ns and 0.44 ns. The registers behind the stream and register
+ports, which the port budgets below count from, lie closer together: within 0.17 ns of one another
+on ``clk`` (mean 2.06 ns at the slow corner, 0.85 ns at the fast one) and within 0.03 ns on
 ``reg_clk``. The block keeps that spread under 0.5 ns, and ``make port-clocks`` reports it. These
 figures move with every layout change until the hand-off views are written.
 

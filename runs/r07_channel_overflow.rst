@@ -22,7 +22,9 @@ own timing check read for shift mode:
    PASS slack hold/shift/slow_1p08V_125C: 0.323 ns
    PASS slack hold/shift/fast_1p32V_m40C: 0.088 ns
 
-against -0.095 ns at the fast corner on the r05 layout with the same check.
+against -0.095 ns at the fast corner on the r05 layout with the same check. That layout placed
+1.949 mm2 of standard cells (63.5% of the first floorplan), the area from which the outline was then
+fixed (r08).
 
 The earlier try at buffering ``scan_in`` (r05) stopped in the clock-tree stage. That run had four
 threads in placement and eight in the tree, and its tree did not keep to the buffer family that the

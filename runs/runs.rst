@@ -77,6 +77,39 @@ Runs
      - 2.05
      - ``r05_whole_signoff.rst``
 
+   * - r07
+     - edd6d00 and tries on top of it
+     - Global or detailed route, five layouts
+     - +0.205 to +0.535 where routed
+     - 0.000
+     - +0.100 to +0.134 (fast)
+     - 6,005 to 18,745 tracks
+     - 0
+     - 2.05 to 2.07
+     - ``r07_channel_overflow.rst``
+   * - r08
+     - c8a0d84
+     - Detailed route, GDS, whole sign-off
+     - +0.333 (sign-off)
+     - 0.000
+     - +0.080 (sign-off)
+     - 12,014 tracks on 4,671 edges
+     - 0 (router); 1,490 well markers (deck)
+     - 2.05
+     - ``r08_frozen_outline.rst``
+   * - r09
+     - ef86488
+     - Detailed route, ECO, GDS, whole sign-off
+     - +0.240 (sign-off)
+     - 0.000
+     - +0.105 (sign-off)
+     - 12,046 tracks on 4,638 edges
+     - 0 (router and deck)
+     - 2.11
+     - ``r09_wells_and_signoff.rst``
+
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
-hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner.
+hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
+on the flow times the slow corner with 12% more wire capacitance and the fast one with 12% less, as
+the sign-off does. Overflow is that of the first global route, against the adjusted capacity.
 Cell area counts standard cells only; the macros add 1.80 mm2. DRC is the router's own count.
