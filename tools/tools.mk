@@ -3,6 +3,7 @@
 SYNTHESIS := gatesyn tools/synth.tcl
 LAYOUT := laypnr -exit
 OPENROAD := openroad -exit
+OPENROAD_PYTHON := openroad -python
 KLAYOUT := klayout -zz
 
 # Options and hooks of laypnr's own for the layout scripts
@@ -29,3 +30,7 @@ simulate_activity = ( $(SIMULATE) -nospecify --threads 4 --build-threads 4 --see
 
 # Commands above that CI expects on the machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad klayout
+
+# $(call simulate_bench,ARGUMENTS): a run of mdfe_tb at the bench's timescale, timing off, on two threads
+simulate_bench = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps \
+    --top mdfe_tb $(1)
