@@ -108,3 +108,23 @@ current-density-fails: $(POWER_LAYOUT)/final.def scripts/check_current_density.p
 	    grep -q "^FAIL $$layer: " $(POWER)/damaged_currents/check.log || \
 	        { echo "no FAIL line for $$layer on the damaged currents"; exit 1; }; done
 	echo "current density check failed the damaged currents, as it must"
+
+# Power by clock-tree level and unit in the same windows, the clock gates open in each, and each unit's clock tree
+.PHONY: clock-tree-power
+clock-tree-power: $(BUILD)/reports/clock_tree_power.rpt $(BUILD)/reports/clock_wires.rpt
+
+CLOCK_POWER_INPUTS = scripts/report_clock_tree_power.tcl flow/net_weights.tcl $(STAMPS)/power_layout.sha256 \
+    $(POWER_SDC) $(POWER_TYP_LIBS) $(foreach mode,$(POWER_MODES),$(POWER)/$(mode)/gates.saif)
+$(BUILD)/reports/clock_tree_power.rpt: $(CLOCK_POWER_INPUTS)
+	mkdir -p $(@D)
+	POWER_DEF=$(POWER_LAYOUT)/final.def POWER_SPEF=$(POWER_LAYOUT)/final.spef POWER_SDC=$(POWER_SDC) \
+	    POWER_TYP_LIBS="$(POWER_TYP_LIBS)" POWER_RUNS="$(foreach mode,$(POWER_MODES),$(mode) $(POWER)/$(mode))" \
+	    CLOCK_POWER_REPORT=$@.new CLOCK_POWER_TABLE=$(@D)/clock_tree.tsv CLOCK_POWER_NETS=$(@D)/clock_nets.tsv \
+	    $(OPENROAD) scripts/report_clock_tree_power.tcl 2>&1 | tee $(POWER)/report_clock_tree_power.log
+	mv $@.new $@
+
+# Routed length of the clock nets that the power report lists
+$(BUILD)/reports/clock_wires.rpt: scripts/report_clock_wires.py $(BUILD)/reports/clock_tree_power.rpt
+	CLOCK_WIRES_DEF=$(POWER_LAYOUT)/final.def CLOCK_POWER_NETS=$(@D)/clock_nets.tsv CLOCK_WIRES_REPORT=$@.new \
+	    $(OPENROAD_PYTHON) scripts/report_clock_wires.py 2>&1 | tee $(POWER)/report_clock_wires.log
+	mv $@.new $@
