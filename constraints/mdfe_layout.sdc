@@ -8,8 +8,17 @@ source constraints/mdfe_func.sdc
 # delay, so the paths that start at them stay untimed here.
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 
-# Scan chains, with the shift mode's tester budgets on the functional clocks
+# clk: BIST start
+# Time hold on bist_start from the mean clock arrival, as the shift constraints do, so that hold repair leaves its
+# synchroniser a margin like every other path. The functional file drops that check in one false path with rst_n's,
+# which a timer may take back whole, so rst_n's is set again. The delay is set for both sides, because a port's delays
+# share one reference pin. The functional max-delay bound still replaces the setup check.
 set outside [at_mean_arrival clk]
+unset_path_exceptions -hold -from [get_ports {rst_n bist_start}]
+set_false_path -hold -from [get_ports rst_n]
+set_input_delay {*}$outside 0.0 [get_ports bist_start]
+
+# Scan chains, with the shift mode's tester budgets on the functional clocks
 set chain_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$outside -max 3.9 $chain_in
