@@ -274,6 +274,24 @@ module mdfe #(
     .live_weights_invalid   (live_weights_invalid)
   );
 
+  // Lane array clock
+  // The lanes share their controls, so one gate at the root of their clock tree serves all sixteen. It is
+  // open whenever a gate or register in any lane loads, and while a lane's saturation flag is set, so that
+  // the flag falls in the next cycle as before.
+  logic lane_enable;
+  logic lane_clk;
+
+  assign lane_enable = ((lane_covariance_load | lane_load_recode | lane_load_rotator | lane_multiply | lane_product
+                         | lane_accumulate | writeback_shift) & ~stall)
+                     | (|lane_saturated);
+
+  mdfe_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (lane_enable),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
   // Lanes, in ring order
   //
   // Lane i takes channels i, i + LANES and so on. The rotator moves every value one channel down
@@ -304,7 +322,7 @@ module mdfe #(
     mdfe_lane #(
       .LANES (LANES)
     ) u_lane (
-      .clk             (clk),
+      .clk             (lane_clk),
       .core_rst_n      (core_rst_n),
       .scan_en         (scan_en),
       .stall           (stall),
@@ -581,6 +599,7 @@ module mdfe #(
   mdfe_mbist u_mbist (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (scan_en),
     .test_mode           (test_mode),
     .bist_start          (bist_start),
     .bist_done           (bist_done),
@@ -610,6 +629,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_0 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -627,6 +647,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_1 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -644,6 +665,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_2 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -661,6 +683,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_3 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -678,6 +701,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_4 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -695,6 +719,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_weight_mem_5 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (weight_access),
@@ -714,6 +739,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_cov_mem_0 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (cov_mem_access),
@@ -731,6 +757,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_cov_mem_1 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (cov_mem_access),
@@ -790,6 +817,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_hist_mem_0 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (hist_access),
@@ -807,6 +835,7 @@ module mdfe #(
 
   mdfe_sram_sp512x64 u_hist_mem_1 (
     .clk         (clk),
+    .core_rst_n  (core_rst_n),
     .scan_en     (scan_en),
     .mem_hold    (mem_hold),
     .access      (hist_access),

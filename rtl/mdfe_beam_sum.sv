@@ -34,6 +34,8 @@ module mdfe_beam_sum #(
   output logic              beam_busy
 );
 
+  logic unit_clk;
+
   // -LANES * 2^24 modulo 2^29
   localparam logic [28:0] SIGN_CONSTANT = (LANES == 16) ? 29'h1000_0000 :
                                           (LANES == 8)  ? 29'h1800_0000 : 29'h1C00_0000;
@@ -128,7 +130,7 @@ module mdfe_beam_sum #(
   assign compressed_q = compress_lanes(product_q);
 
   mdfe_clock_gate u_gate_rows (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (sum_valid & ~stall),
     .scan_en   (scan_en),
     .gated_clk (rows_clk)
@@ -194,7 +196,7 @@ module mdfe_beam_sum #(
   end
 
   mdfe_clock_gate u_gate_beam (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (rows_valid_q & ~stall),
     .scan_en   (scan_en),
     .gated_clk (beam_clk)
@@ -211,7 +213,7 @@ module mdfe_beam_sum #(
 
   // Valid bits
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rows_valid_q <= 1'b0;
       beam_valid_q <= 1'b0;
@@ -229,5 +231,19 @@ module mdfe_beam_sum #(
   assign beam_doppler = beam_doppler_q;
   assign beam_last = beam_last_q;
   assign beam_busy = rows_valid_q | beam_valid_q;
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root, open whenever one of the gates or registers
+  // below it loads, so that an idle unit draws nothing in its own tree.
+  logic unit_enable;
+
+  assign unit_enable = (sum_valid | rows_valid_q | beam_valid_q) & ~stall;
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

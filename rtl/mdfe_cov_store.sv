@@ -43,6 +43,8 @@ module mdfe_cov_store #(
   input  logic [63:0]      cov_mem_rdata1
 );
 
+  logic unit_clk;
+
   // Write-back sequence: diagonal k fastest, then channel group, then lane pair
 
   logic                 active_q;
@@ -62,7 +64,7 @@ module mdfe_cov_store #(
     assign entry_pair = {group_q, pair_q};
     assign pair_step = (diagonal_q == 4'd8) & (&group_q);
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge unit_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         group_q <= '0;
       end else if (!stall & active_q & (diagonal_q == 4'd8)) begin
@@ -73,7 +75,7 @@ module mdfe_cov_store #(
 
   assign sequence_end = pair_step & (&pair_q);
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       active_q <= 1'b0;
       row_q <= 2'd0;
@@ -109,7 +111,7 @@ module mdfe_cov_store #(
   logic [47:0] data_even_q;
   logic [47:0] data_odd_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_q <= 1'b0;
       write_addr_q <= 9'd0;
@@ -124,7 +126,7 @@ module mdfe_cov_store #(
   end
 
   mdfe_clock_gate u_gate_data (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    ((active_q | clear_active) & ~stall),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
@@ -152,7 +154,7 @@ module mdfe_cov_store #(
 
   logic saturated_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       saturated_q <= 1'b0;
     end else begin
@@ -161,5 +163,21 @@ module mdfe_cov_store #(
   end
 
   assign event_covariance_saturated = saturated_q;
+
+  // Unit clock
+  // Open whenever a register of the unit would load a new value: while a write-back or the clear runs, in
+  // the cycle after it while the write register empties, and while a lane's saturation flag is up. The
+  // write address may go stale while the gate is shut, but it is read only behind a write, which reloads it.
+  logic unit_enable;
+
+  assign unit_enable = (~stall & (active_q | writeback_start | clear_active | write_q)) | (|lane_saturated)
+                     | saturated_q;
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

@@ -62,6 +62,8 @@ module mdfe_frame_end (
   input  logic [63:0]  hist_rdata_1
 );
 
+  logic unit_clk;
+
   logic advance;
 
   assign advance = ~stall;
@@ -91,7 +93,7 @@ module mdfe_frame_end (
   logic [8:0] read_index_q;
   logic       drain_finish;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       drain_q <= 1'b0;
       first_q <= 1'b0;
@@ -125,7 +127,7 @@ module mdfe_frame_end (
   logic valid_2_q;
   logic valid_3_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
@@ -141,7 +143,7 @@ module mdfe_frame_end (
   logic [8:0] index_1_q;
 
   mdfe_clock_gate u_index_1_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & read_q),
     .scan_en   (scan_en),
     .gated_clk (index_1_clk)
@@ -159,7 +161,7 @@ module mdfe_frame_end (
   logic       empty_b_2_q;
 
   mdfe_clock_gate u_index_2_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_1_q),
     .scan_en   (scan_en),
     .gated_clk (index_2_clk)
@@ -194,7 +196,7 @@ module mdfe_frame_end (
   logic [15:0] mantissa_b_q;
 
   mdfe_clock_gate u_mantissa_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_2_q),
     .scan_en   (scan_en),
     .gated_clk (mantissa_clk)
@@ -214,7 +216,7 @@ module mdfe_frame_end (
   logic [8:0]  history_addr;
 
   mdfe_clock_gate u_collect_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_3_q & (index_3_q[1:0] != 2'd3)),
     .scan_en   (scan_en),
     .gated_clk (collect_clk)
@@ -250,7 +252,7 @@ module mdfe_frame_end (
   assign next_sum2_b = sum2_b_q + {6'd0, sum1_b_q};
 
   mdfe_clock_gate u_sum_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_3_q),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
@@ -280,7 +282,7 @@ module mdfe_frame_end (
   logic [1:0] pair_q;
   logic       transfer;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pair_full_q <= 1'b0;
       pair_q <= 2'd0;
@@ -305,7 +307,7 @@ module mdfe_frame_end (
   logic          hold_valid_q;
   logic [2:0]    zone_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       finish_state_q <= FINISH_IDLE;
       hold_valid_q <= 1'b0;
@@ -349,7 +351,7 @@ module mdfe_frame_end (
   logic [34:0] hold_m2_q;
 
   mdfe_clock_gate u_hold_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (transfer),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
@@ -384,7 +386,7 @@ module mdfe_frame_end (
                    + {34'd0, finish_state_q == FINISH_SUBTRACT};
 
   mdfe_clock_gate u_moment_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (transfer | (advance & (moment_load | (finish_state_q == FINISH_SHIFT)
                                        | (finish_state_q == FINISH_ADD)
                                        | (finish_state_q == FINISH_SUBTRACT)))),
@@ -420,7 +422,7 @@ module mdfe_frame_end (
   assign moment_frame = frame_count;
 
   // Frame counter
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_count <= 16'd0;
     end else if (advance & drain_finish) begin
@@ -438,7 +440,7 @@ module mdfe_frame_end (
     assign slot_write = first_q & (frame_count[1:0] == slot);
 
     mdfe_clock_gate u_slot_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (advance & (clear_active | slot_write)),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
@@ -474,7 +476,7 @@ module mdfe_frame_end (
   assign hist_wdata_0 = clear_active ? 64'd0 : {mantissa_a_q, collect_a_q};
   assign hist_wdata_1 = clear_active ? 64'd0 : {mantissa_b_q, collect_b_q};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pending_q <= 1'b0;
     end else if (advance) begin
@@ -485,5 +487,22 @@ module mdfe_frame_end (
   assign hist_capture = read_pending_q & advance;
   assign hist_rd_data0 = hist_rdata_0;
   assign hist_rd_data1 = hist_rdata_1;
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root, open whenever one of the gates or registers
+  // below it loads. With no drain, no moment in flight, no clear and no history read, every register
+  // below would load the value that it holds. The pair's zone register follows the third read stage
+  // only in the cycle after that stage loads, and is read only behind a full pair.
+  logic unit_enable;
+
+  assign unit_enable = advance & (profile_done | first_q | read_q | valid_1_q | valid_2_q | valid_3_q | pair_full_q
+                                  | (finish_state_q != FINISH_IDLE) | clear_active | hist_rd_access | read_pending_q);
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

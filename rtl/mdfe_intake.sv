@@ -74,6 +74,8 @@ module mdfe_intake #(
   output logic                  live_weights_invalid
 );
 
+  logic unit_clk;
+
   localparam logic [1:0] MODE_IDLE = 2'd0;
   localparam logic [1:0] MODE_CUBE = 2'd1;
   localparam logic [1:0] MODE_ROWS = 2'd2;
@@ -105,6 +107,15 @@ module mdfe_intake #(
   logic        stray;
 
   assign accept = s_axis_tvalid & ready_q;
+
+  logic beat_clk;
+
+  mdfe_clock_gate u_gate_beat (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
 
   always_comb begin
     mode_d = mode_q;
@@ -183,13 +194,14 @@ module mdfe_intake #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Framing state loads on every accepted beat, so it shares the port register's gate
+  always_ff @(posedge beat_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mode_q <= MODE_IDLE;
       count_q <= 14'd0;
       rows_left_q <= 10'd0;
       row_addr_q <= 9'd0;
-    end else if (accept) begin
+    end else begin
       mode_q <= mode_d;
       count_q <= count_d;
       rows_left_q <= rows_left_d;
@@ -225,20 +237,12 @@ module mdfe_intake #(
 
   // Port register
 
-  logic         beat_clk;
   logic [191:0] beat_q;
   logic         beat_row_q;
   logic         beat_packet_last_q;
   logic [12:0]  beat_meta_q;
   logic         beat_low_q;
   logic         beat_high_q;
-
-  mdfe_clock_gate u_gate_beat (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (beat_clk)
-  );
 
   // Item tag: cell number for cube cells, write address for weight rows
   always_ff @(posedge beat_clk) begin
@@ -271,14 +275,14 @@ module mdfe_intake #(
   logic         move;
 
   mdfe_clock_gate u_gate_landing_low (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (beat_low_q),
     .scan_en   (scan_en),
     .gated_clk (landing_low_clk)
   );
 
   mdfe_clock_gate u_gate_landing_high (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (beat_high_q),
     .scan_en   (scan_en),
     .gated_clk (landing_high_clk)
@@ -295,7 +299,7 @@ module mdfe_intake #(
     landing_meta_q <= beat_meta_q;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       landing_count_q <= 2'd0;
     end else if (beat_high_q) begin
@@ -322,7 +326,7 @@ module mdfe_intake #(
   assign move = (landing_count_q == 2'd2) & (~snapshot_valid_q | release_item);
 
   mdfe_clock_gate u_gate_snapshot (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (move),
     .scan_en   (scan_en),
     .gated_clk (snapshot_clk)
@@ -335,7 +339,7 @@ module mdfe_intake #(
     snapshot_meta_q <= landing_meta_q;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       snapshot_valid_q <= 1'b0;
       snapshot_taken_q <= 1'b0;
@@ -493,7 +497,7 @@ module mdfe_intake #(
     assign op_release = cell_has_cov ? (phase_cov_q & (diagonal_q == 4'd0) & group_last) : beam_done;
 
     // Beam operations run through the groups of a zone, covariance passes through nine diagonals
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    always_ff @(posedge unit_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         group_q <= '0;
       end else if (!stall & issue_op) begin
@@ -506,7 +510,7 @@ module mdfe_intake #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cell_busy_q <= 1'b0;
       phase_cov_q <= 1'b0;
@@ -534,7 +538,7 @@ module mdfe_intake #(
 
   // Cube, write-back and frame state
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cube_open_q <= 1'b0;
       row_end_pending_q <= 1'b0;
@@ -559,7 +563,7 @@ module mdfe_intake #(
   assign frame_began = ~stall & start_cell & head_first;
   assign frame_aborted = ~stall & cube_ended;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frames_q <= 2'd0;
     end else begin
@@ -571,7 +575,7 @@ module mdfe_intake #(
 
   // Boundary grants
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       grant_readout_q <= 1'b0;
       grant_bist_q <= 1'b0;
@@ -593,7 +597,7 @@ module mdfe_intake #(
   logic       weight_write_q;
   logic [8:0] weight_addr_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       clear_active_q <= 1'b1;
       weight_access_q <= 1'b1;
@@ -631,7 +635,7 @@ module mdfe_intake #(
   assign clear_active = clear_active_q;
   assign clear_addr = weight_addr_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       weights_invalid_q <= 1'b1;
     end else if (clear_start) begin
@@ -653,7 +657,7 @@ module mdfe_intake #(
   logic [12:0]           s1_cell_q;
   logic                  s1_row_end_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s1_valid_q <= 1'b0;
       s1_row_q <= 1'b0;
@@ -678,7 +682,7 @@ module mdfe_intake #(
   end
 
   mdfe_clock_gate u_gate_s1 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (issue_op & ~stall),
     .scan_en   (scan_en),
     .gated_clk (s1_clk)
@@ -699,7 +703,7 @@ module mdfe_intake #(
   logic        s2_row_end_q;
 
   mdfe_clock_gate u_gate_s2 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (s1_valid_q & ~stall),
     .scan_en   (scan_en),
     .gated_clk (s2_clk)
@@ -720,7 +724,7 @@ module mdfe_intake #(
   logic        s3_row_end_q;
 
   mdfe_clock_gate u_gate_s3 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (s2_valid_q & ~stall),
     .scan_en   (scan_en),
     .gated_clk (s3_clk)
@@ -740,7 +744,7 @@ module mdfe_intake #(
   logic        s4_row_end_q;
 
   mdfe_clock_gate u_gate_s4 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (s3_valid_q & ~stall),
     .scan_en   (scan_en),
     .gated_clk (s4_clk)
@@ -758,7 +762,7 @@ module mdfe_intake #(
   logic       s5_accumulate_load_q;
 
   mdfe_clock_gate u_gate_s5 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (s4_valid_q & ~stall),
     .scan_en   (scan_en),
     .gated_clk (s5_clk)
@@ -855,7 +859,7 @@ module mdfe_intake #(
 
   logic [1:0] writeback_row_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       writeback_row_q <= 2'd0;
     end else if (~stall & s5_valid_q & s5_cov_q & s5_row_end_q) begin
@@ -867,5 +871,32 @@ module mdfe_intake #(
   assign writeback_row = writeback_row_q;
 
   assign frame_start = s1_valid_q & s1_first_q & ~stall;
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root. It is open whenever one of the gates below it
+  // is, or a control register clocked from it directly can change, so that an idle unit draws nothing
+  // in its own tree.
+  logic unit_enable;
+
+  logic pipeline_busy;
+  logic control_busy;
+
+  assign pipeline_busy = issue_op | start_row | s1_valid_q | s1_row_q | s2_valid_q | s3_valid_q | s4_valid_q
+                       | s5_valid_q | writeback_start_q;
+
+  // A register that falls when it is next loaded keeps the gate open itself (weight port, grants)
+  assign control_busy = cube_ended | clear_active_q | weight_access_q | weight_write_q | grant_readout_q | grant_bist_q
+                      | boundary_req_readout | boundary_req_bist;
+
+  // The clear pulse and the frame count are taken even in a stall
+  assign unit_enable = ((pipeline_busy | control_busy) & ~stall) | beat_low_q | beat_high_q | move | clear_start
+                     | records_done;
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

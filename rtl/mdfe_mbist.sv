@@ -12,6 +12,7 @@
 module mdfe_mbist (
   input  logic         clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic         test_mode,
 
   input  logic         bist_start,
@@ -59,13 +60,39 @@ module mdfe_mbist (
   } state_t;
 
   // Start request
-  logic start_sync;
+  state_t state_q;
+  logic   start_sync;
 
   mdfe_sync u_sync_bist_start (
     .clk   (clk),
     .rst_n (core_rst_n),
     .d     (bist_start),
     .q     (start_sync)
+  );
+
+  // Unit clock
+  // The controller and its pipelines are clocked only while a test runs and for five cycles after the
+  // controller returns to IDLE, by which time every register has settled. Reset sets the linger bits,
+  // so that the gate is open through reset and the compare registers without a reset load zeros as before.
+  logic       awake;
+  logic [4:0] awake_q;
+  logic       unit_clk;
+
+  assign awake = (state_q != IDLE) | start_sync;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      awake_q <= 5'b11111;
+    end else begin
+      awake_q <= {awake_q[3:0], awake};
+    end
+  end
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (awake | (|awake_q)),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
   );
 
   // March position: element 0 (w0), 1 and 2 upward (r0 w1, r1 w0), 3 and 4 downward
@@ -90,10 +117,9 @@ module mdfe_mbist (
   assign march_end    = (element_q == 3'd5) & last_address;
 
   // Control
-  state_t state_q;
   logic   fail_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state_q     <= IDLE;
       element_q   <= 3'd0;
@@ -195,7 +221,7 @@ module mdfe_mbist (
   assign next_enable = (state_q == HOLD) | (state_q == ENABLE) | (state_q == SETTLE) | (state_q == MARCH)
                      | (state_q == DRAIN);
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy_q        <= 1'b0;
       done_q        <= 1'b0;
@@ -233,7 +259,7 @@ module mdfe_mbist (
 
   assign access = state_q == MARCH;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       access_q          <= 1'b0;
       write_q           <= 1'b0;
@@ -266,7 +292,7 @@ module mdfe_mbist (
   logic read_valid_q;
   logic read_polarity_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_valid_q    <= 1'b0;
       read_polarity_q <= 1'b0;
@@ -297,7 +323,7 @@ module mdfe_mbist (
 
   assign rdata = {dp_rdata, sp_rdata};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     compare_valid_q    <= {12{read_valid_q}};
     compare_polarity_q <= {12{read_polarity_q}};
   end
@@ -330,11 +356,11 @@ module mdfe_mbist (
                            & (compare_polarity_q[MACRO] ? polarity_one_mismatch : polarity_zero_mismatch);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     mismatch_q <= mismatch;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fail_q <= 1'b0;
     end else if ((state_q == DONE) & ~start_sync) begin

@@ -43,6 +43,8 @@ module mdfe_output (
   input  logic [15:0]  frame_count
 );
 
+  logic unit_clk;
+
   // Stall register at the pin
   logic stall_q;
 
@@ -79,7 +81,7 @@ module mdfe_output (
     logic [64:0] entry_q;
 
     mdfe_clock_gate u_entry_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (fifo_push & (fifo_write_q == entry)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -92,7 +94,7 @@ module mdfe_output (
     assign fifo_entry[entry] = entry_q;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fifo_count_q <= 5'd0;
       fifo_write_q <= 4'd0;
@@ -125,7 +127,7 @@ module mdfe_output (
   logic cov_start;
   logic hist_start;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cov_queued_q <= 1'b0;
       hist_queued_q <= 1'b0;
@@ -177,7 +179,7 @@ module mdfe_output (
   assign issue_last = (source_q == SOURCE_COV) ? ((outer_q == 2'd3) & (inner_q == 8'd143))
                                                : ((outer_q == 2'd3) & (zone_q == 3'd7) & (inner_q[5:0] == 6'd32));
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       source_q <= SOURCE_IDLE;
       issue_q <= 1'b0;
@@ -246,7 +248,7 @@ module mdfe_output (
   logic [2:0] zone_2_q;
   logic [7:0] inner_2_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
@@ -257,7 +259,7 @@ module mdfe_output (
   end
 
   mdfe_clock_gate u_tag_1_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & issue_q),
     .scan_en   (scan_en),
     .gated_clk (tag_1_clk)
@@ -272,7 +274,7 @@ module mdfe_output (
   end
 
   mdfe_clock_gate u_tag_2_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_1_q),
     .scan_en   (scan_en),
     .gated_clk (tag_2_clk)
@@ -347,7 +349,7 @@ module mdfe_output (
   end
 
   mdfe_clock_gate u_front_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (front_load),
     .scan_en   (scan_en),
     .gated_clk (front_clk)
@@ -370,7 +372,7 @@ module mdfe_output (
   end
 
   mdfe_clock_gate u_spare_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (spare_load),
     .scan_en   (scan_en),
     .gated_clk (spare_clk)
@@ -381,5 +383,21 @@ module mdfe_output (
     spare_last_q <= push_last;
     spare_user_q <= push_user;
   end
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root, open whenever one of the gates or registers
+  // below it loads. The stall register and the valid flags of the slice see the pins, so they stay on the
+  // free clock, and so does every term here.
+  logic unit_enable;
+
+  assign unit_enable = fifo_push | push | spare_valid_q | cov_start | hist_start | cmd_cov_readout | cmd_hist_readout
+                     | (advance & ((source_q != SOURCE_IDLE) | packet_ready_q | issue_q | valid_1_q | valid_2_q));
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

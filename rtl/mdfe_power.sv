@@ -50,6 +50,8 @@ module mdfe_power (
   input  logic [31:0]  prof_rdata_1
 );
 
+  logic unit_clk;
+
   logic advance;
 
   assign advance = ~stall;
@@ -61,7 +63,7 @@ module mdfe_power (
   logic valid_4_q;
   logic valid_5_q;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_1_q <= 1'b0;
       valid_2_q <= 1'b0;
@@ -119,7 +121,7 @@ module mdfe_power (
   logic        negative_q_1_q;
 
   mdfe_clock_gate u_control_1_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & beam_valid),
     .scan_en   (scan_en),
     .gated_clk (control_1_clk)
@@ -135,7 +137,7 @@ module mdfe_power (
   end
 
   mdfe_clock_gate u_data_1_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & beam_valid & in_window),
     .scan_en   (scan_en),
     .gated_clk (data_1_clk)
@@ -183,7 +185,7 @@ module mdfe_power (
   logic [15:0] magnitude_q_2_q;
 
   mdfe_clock_gate u_control_2_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_1_q),
     .scan_en   (scan_en),
     .gated_clk (control_2_clk)
@@ -199,7 +201,7 @@ module mdfe_power (
   end
 
   mdfe_clock_gate u_data_2_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_1_q & write_1_q),
     .scan_en   (scan_en),
     .gated_clk (data_2_clk)
@@ -225,7 +227,7 @@ module mdfe_power (
   assign prof_rd_access_1 = read_request_1 & advance;
   assign prof_rd_addr = drain_rd_access ? drain_rd_addr : {zone_2_q[1:0], doppler_2_q};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_pending_0_q <= 1'b0;
       read_pending_1_q <= 1'b0;
@@ -258,7 +260,7 @@ module mdfe_power (
   logic [15:0] low_low_q_3_q;
 
   mdfe_clock_gate u_control_3_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_2_q),
     .scan_en   (scan_en),
     .gated_clk (control_3_clk)
@@ -274,7 +276,7 @@ module mdfe_power (
   end
 
   mdfe_clock_gate u_data_3_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_2_q & write_2_q),
     .scan_en   (scan_en),
     .gated_clk (data_3_clk)
@@ -301,7 +303,7 @@ module mdfe_power (
   logic [31:0] power_4_q;
 
   mdfe_clock_gate u_control_4_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_3_q),
     .scan_en   (scan_en),
     .gated_clk (control_4_clk)
@@ -317,7 +319,7 @@ module mdfe_power (
   end
 
   mdfe_clock_gate u_data_4_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_3_q & write_3_q),
     .scan_en   (scan_en),
     .gated_clk (data_4_clk)
@@ -349,7 +351,7 @@ module mdfe_power (
   logic        saturated_5_q;
 
   mdfe_clock_gate u_control_5_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_4_q),
     .scan_en   (scan_en),
     .gated_clk (control_5_clk)
@@ -364,7 +366,7 @@ module mdfe_power (
   end
 
   mdfe_clock_gate u_data_5_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & valid_4_q & write_4_q),
     .scan_en   (scan_en),
     .gated_clk (data_5_clk)
@@ -407,7 +409,7 @@ module mdfe_power (
     logic [15:0] maximum_q;
 
     mdfe_clock_gate u_maximum_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (advance & (frame_start | (maximum_raise & (zone_5_q == zone)))),
       .scan_en   (scan_en),
       .gated_clk (maximum_clk)
@@ -429,7 +431,7 @@ module mdfe_power (
   end
 
   // Saturation flags
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       zone_saturated <= 8'd0;
     end else if (advance) begin
@@ -440,5 +442,21 @@ module mdfe_power (
       end
     end
   end
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root, open whenever one of the gates or registers
+  // below it loads, so that an idle unit draws nothing in its own tree. With the pipeline empty, no drain
+  // read and no frame start, every register below would load the value that it holds.
+  logic unit_enable;
+
+  assign unit_enable = advance & (beam_valid | valid_1_q | valid_2_q | valid_3_q | valid_4_q | valid_5_q | frame_start
+                                 | drain_rd_access | read_pending_0_q | read_pending_1_q);
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

@@ -2,6 +2,7 @@
 
 module mdfe_sram_sp512x64 (
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        mem_hold,
 
@@ -45,10 +46,27 @@ module mdfe_sram_sp512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
+  // Read pending
+  // The macro changes its data outputs only on a read, so the read register needs to load only in the first
+  // capture cycle after each read. Loading it in every capture cycle, as before, cost idle power for nothing.
+  // Reset sets the flag, so that a read cut short by a reset is still taken in the first capture cycle.
+  logic read;
+  logic read_pending_q;
+
+  assign read = enable & ~write;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pending_q <= 1'b1;
+    end else if (read | capture) begin
+      read_pending_q <= read;
+    end
+  end
+
   // Read register at the macro pins, which also takes the BIST reads while bist_en is high
   mdfe_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (capture | bist_en),
+    .enable    ((capture & read_pending_q) | bist_en),
     .scan_en   (scan_en),
     .gated_clk (read_clk)
   );

@@ -39,6 +39,8 @@ module mdfe_tracker (
   input  logic        record_ready
 );
 
+  logic unit_clk;
+
   localparam logic [1:0] FEATURE_POWER    = 2'd0;
   localparam logic [1:0] FEATURE_CENTROID = 2'd1;
   localparam logic [1:0] FEATURE_SPREAD   = 2'd2;
@@ -53,7 +55,7 @@ module mdfe_tracker (
   logic [23:0] beta_q;
 
   mdfe_clock_gate u_gain_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & drain_start),
     .scan_en   (scan_en),
     .gated_clk (gain_clk)
@@ -82,7 +84,7 @@ module mdfe_tracker (
     logic        empty_q;
 
     mdfe_clock_gate u_buffer_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .enable    (advance & moment_valid & (moment_zone == zone)),
       .scan_en   (scan_en),
       .gated_clk (buffer_clk)
@@ -109,7 +111,7 @@ module mdfe_tracker (
   logic [15:0] frame_q;
 
   mdfe_clock_gate u_frame_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & moment_valid),
     .scan_en   (scan_en),
     .gated_clk (frame_clk)
@@ -424,7 +426,7 @@ module mdfe_tracker (
   end
 
   // Control
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state_q <= STATE_WAIT;
       filter_step_q <= FILTER_LOAD;
@@ -593,7 +595,7 @@ module mdfe_tracker (
   logic work_clk;
 
   mdfe_clock_gate u_work_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & ((state_q != STATE_WAIT) | pending_q[zone_q])),
     .scan_en   (scan_en),
     .gated_clk (work_clk)
@@ -685,7 +687,7 @@ module mdfe_tracker (
   logic filter_clk;
 
   mdfe_clock_gate u_filter_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & filter_busy),
     .scan_en   (scan_en),
     .gated_clk (filter_clk)
@@ -795,21 +797,21 @@ module mdfe_tracker (
   logic spread_state_clk;
 
   mdfe_clock_gate u_power_state_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & filter_store & filter_feature_q[0]),
     .scan_en   (scan_en),
     .gated_clk (power_state_clk)
   );
 
   mdfe_clock_gate u_centroid_state_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & filter_store & filter_feature_q[1]),
     .scan_en   (scan_en),
     .gated_clk (centroid_state_clk)
   );
 
   mdfe_clock_gate u_spread_state_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .enable    (advance & filter_store & filter_feature_q[2]),
     .scan_en   (scan_en),
     .gated_clk (spread_state_clk)
@@ -853,5 +855,20 @@ module mdfe_tracker (
   assign record_valid = (state_q == STATE_EMIT_FIRST) | (state_q == STATE_EMIT_SECOND);
   assign record_data = (state_q == STATE_EMIT_SECOND) ? word_second : word_first;
   assign record_last = (state_q == STATE_EMIT_SECOND) & (zone_q == 3'd7);
+
+  // Unit clock
+  // The unit's clock tree is gated once more at its root, open whenever one of the gates or registers
+  // below it loads. Waiting with no zone pending and no moment arriving, the control registers hold.
+  logic unit_enable;
+
+  assign unit_enable = advance & (drain_start | moment_valid | (state_q != STATE_WAIT) | pending_q[zone_q] | filter_busy
+                                  | (filter_store & (|filter_feature_q[2:0])) | (step_q != 5'd0));
+
+  mdfe_clock_gate u_unit_gate (
+    .clk       (clk),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
 
 endmodule

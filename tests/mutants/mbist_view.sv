@@ -40,6 +40,7 @@ module mbist_view (
   mdfe_mbist u_mbist (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .scan_en             (1'b0),
     .test_mode           (1'b0),
     .bist_start          (bist_start),
     .bist_done           (bist_done),
