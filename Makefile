@@ -191,7 +191,7 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed
+ci: check-tools ci-function lockstep lockstep-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed
 
 .PHONY: check-tools
 check-tools:
@@ -216,4 +216,5 @@ signoff: gds check-floorplan ci-routed views
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out build/signoff/mdfe $(SIGNOFF_ARGS)
 
 # Equivalence, gate-level simulation and port clock reports, after the paths above
-include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk
+include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk \
+    make/lockstep.mk

@@ -1,0 +1,54 @@
+# Lockstep bench: every bench run with the RTL of release 1.0 beside the design, comparing the outputs of
+# every unit instance of the top in every half cycle
+
+ifeq ($(value simulate_bench),)
+$(error make/lockstep.mk runs the bench with simulate_bench from tools/tools.mk)
+endif
+
+LOCKSTEP := $(BUILD)/lockstep
+LOCKSTEP_FILES := $(addprefix tests/lockstep/,$(shell cat tests/lockstep/files.f))
+# The bench's own runs, and the run that gives the stall and idle windows for power
+LOCKSTEP_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ':') for p in \
+    json.load(open('design.json'))['bench']['plusargs']))") +test=pauses:+seed=12
+LOCKSTEP_JOBS := 6
+
+# $(call lockstep_runs,RTL_FILES,FOLDER): every run in FOLDER, each with its log
+define lockstep_runs
+rm -rf $(2)
+mkdir -p $(2)
+printf '%s\n' $(LOCKSTEP_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c 'run={}; name=$${run//[+=:]/_}; \
+    $(call simulate_bench,$(BENCH_FILES) $(GATE_MODELS) $(1) $(LOCKSTEP_FILES) $${run//:/ } $(BENCH_PERIOD)) \
+    > $(2)/$$name.log 2>&1 || true'
+endef
+
+.PHONY: lockstep lockstep-fails
+
+lockstep: $(RTL_FILES) $(LOCKSTEP_FILES) $(BENCH_FILES) $(GATE_MODELS)
+	$(call lockstep_runs,$(RTL_FILES),$(LOCKSTEP))
+	failed=0; for run in $(LOCKSTEP_RUNS); do log=$(LOCKSTEP)/$${run//[+=:]/_}.log; \
+	    line=$$(grep '^LOCKSTEP [0-9]' $$log || true); echo "$$run: $$line"; \
+	    grep -q '^BENCH PASS$$' $$log || { echo "  bench did not pass"; failed=1; }; \
+	    echo "$$line" | grep -Eq ' [1-9][0-9]* compares, 0 mismatches$$' || { echo "  no clean lockstep line"; failed=1; }; \
+	    done; \
+	exit $$failed
+
+# A copy of the RTL whose power unit loses the drain read from its unit clock enable must show mismatches
+lockstep-fails: $(RTL_FILES) $(LOCKSTEP_FILES) tests/lockstep/damage.patch
+	rm -rf $(LOCKSTEP)-damaged
+	mkdir -p $(LOCKSTEP)-damaged/rtl
+	cp $(RTL_FILES) $(LOCKSTEP)-damaged/rtl/
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(LOCKSTEP)-damaged < tests/lockstep/damage.patch
+	$(MAKE) --no-print-directory lockstep RTL_FILES="$(addprefix $(LOCKSTEP)-damaged/,$(RTL_FILES))" \
+	    LOCKSTEP=$(LOCKSTEP)-damaged/runs LOCKSTEP_RUNS=+test=workload:+seed=1 > $(LOCKSTEP)-damaged/check.log 2>&1 \
+	    && { echo "lockstep passed a damaged copy"; exit 1; } || true
+	grep -q 'LOCKSTEP MISMATCH u_power' $(LOCKSTEP)-damaged/runs/*.log || { echo "no mismatch at u_power"; exit 1; }
+	echo "lockstep bench failed the damaged copy, as it must"
+
+# The reference copy in tests/lockstep, generated from the release's tag
+.PHONY: lockstep-reference
+lockstep-reference:
+	rm -rf $(LOCKSTEP)/reference
+	mkdir -p $(LOCKSTEP)/reference
+	git archive v1.0 rtl | tar -x -C $(LOCKSTEP)/reference
+	python3 -B scripts/lockstep_reference.py --reference $(LOCKSTEP)/reference/rtl --files $(notdir $(RTL_FILES)) \
+	    --out tests/lockstep
