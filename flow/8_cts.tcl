@@ -143,6 +143,36 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
+# Unit gates
+# A clock gate that drives other clock gates sits at the root of a unit's tree. It goes to the centre of the
+# gates and registers that it drives, so that the tree builder runs one trunk to it and fans out from there.
+set unit_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+        continue
+    }
+    set loads {}
+    set drives_gates 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [centre [$iterm getInst]]
+            if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+                set drives_gates 1
+            }
+        }
+    }
+    if {!$drives_gates} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    place_at $inst $x $y
+    puts [format "%s: at the centre of its %d loads, %.1f %.1f" [$inst getName] [llength $loads] $x $y]
+    incr unit_gates
+}
+puts "$unit_gates unit gates placed"
+detailed_placement
+
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $clock_buffers {*}$::env(CTS_ARGS)
 join_fences
 
@@ -233,6 +263,11 @@ set taps [clock_taps]
 set register_mean [mean_clock_arrival clk slow]
 foreach {label buffer} $macro_buffers {
     set lead [hang_macro_clock $label $buffer $taps $register_mean [expr {$macro_clock_lead + $macro_clock_headroom}]]
+    # Behind the unit gates the registers are clocked later, and near some macros every tap of the free tree is
+    # then too early. A slower cell makes up the lead there.
+    if {$lead > [lindex $macro_clock_window 1] + $macro_clock_headroom} {
+        set lead [size_macro_clock $label $buffer $register_mean]
+    }
     if {$lead < [lindex $macro_clock_window 0] || $lead > [lindex $macro_clock_window 1] + $macro_clock_headroom} {
         error "$label: lead $lead ns outside $macro_clock_window and the headroom"
     }

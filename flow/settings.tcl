@@ -127,6 +127,7 @@ set stall_pattern {(^|[./])u_output[./].*stall}
 # Liberty's fanout limit of 8 binds the tree's leaves too
 set cts_cluster_size 8
 # The macro clock taps are traced through buffers, so the tree keeps to them; with fences it took inverters
+set clock_gate_cell sg13g2_slgcp_1
 set clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cell_pattern {^sg13g2_buf_}
 # Span of the sinks that share a buffer of their own, beside a macro, as the tree's clusters span
