@@ -173,7 +173,22 @@ foreach inst [$block getInsts] {
 puts "$unit_gates unit gates placed"
 detailed_placement
 
+# Channel fences open for the tree
+# The tree builder keeps its buffers out of an exclusive region, so a fenced memory's read registers got their
+# leaf buffers from outside, across the channel, one or two registers to a buffer (run r12: about 55 buffers for
+# 64 registers against 11 in an open channel). The fences admit other cells while the tree is built, and the
+# buffers that land in a fence join it.
+foreach region [$block getRegions] {
+    if {[string match fence_* [$region getName]]} {
+        $region setRegionType INCLUSIVE
+    }
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+foreach region [$block getRegions] {
+    if {[string match fence_* [$region getName]]} {
+        $region setRegionType EXCLUSIVE
+    }
+}
 join_fences
 
 # Clock sinks across a macro from their leaf
