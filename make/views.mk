@@ -1,4 +1,4 @@
-# Hand-off views of the routed block: abstract, timing views at three corners, and the layout's own files
+# Hand-off views of the routed block: abstract, timing views of both modes at three corners, and the layout's own files
 
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := slow typ fast
@@ -10,7 +10,7 @@ VIEW_LIBS_typ = $(TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIBS)
 
 # Views that are also committed, in views/
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_shift_$(corner).lib)
 MODE_SDCS := constraints/mdfe_func.sdc constraints/mdfe_shift.sdc
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS) $(foreach corner,$(VIEW_CORNERS),final_$(corner).spef) \
     final.v final.gds $(notdir $(MODE_SDCS)))
@@ -32,12 +32,24 @@ VIEW_TIMING_FILES := flow/write_timing_views.tcl flow/settings.tcl flow/read_par
 define timing_view
 $(eval $(call stamp,views_$(1),$(VIEW_TIMING_FILES) $(VIEW_LIBS_$(1))))
 $(VIEWS)/$(DESIGN)_$(1).lib: $(STAMPS)/views_$(1).sha256 | $(VIEWS) $(LOGS)
-	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(BUILD)/final.spef \
+	VIEW_MODE=func VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_DB=$(BUILD)/final.odb VIEW_SPEF=$(BUILD)/final.spef \
 	    VIEW_SDC=constraints/mdfe_views.sdc VIEW_DIR=$(VIEWS) $(LAYOUT) flow/write_timing_views.tcl 2>&1 | \
 	    tee $(LOGS)/views_$(1).log
 $(VIEWS)/final_$(1).spef: $(VIEWS)/$(DESIGN)_$(1).lib
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(corner))))
+
+# Shift-mode timing views, one session a corner, on the corner's parasitics that the functional view wrote
+SHIFT_VIEW_FILES := flow/write_timing_views.tcl flow/settings.tcl flow/read_parasitics.tcl constraints/mdfe_shift_views.sdc \
+    constraints/mdfe_shift.sdc /opt/signoff/sdc.tcl $(BUILD)/final.odb
+define shift_view
+$(eval $(call stamp,views_shift_$(1),$(SHIFT_VIEW_FILES) $(VIEW_LIBS_$(1))))
+$(VIEWS)/$(DESIGN)_shift_$(1).lib: $(STAMPS)/views_shift_$(1).sha256 $(VIEWS)/final_$(1).spef | $(VIEWS) $(LOGS)
+	VIEW_MODE=shift VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_DB=$(BUILD)/final.odb \
+	    VIEW_CORNER_SPEF=$(VIEWS)/final_$(1).spef VIEW_SDC=constraints/mdfe_shift_views.sdc VIEW_DIR=$(VIEWS) \
+	    $(LAYOUT) flow/write_timing_views.tcl 2>&1 | tee $(LOGS)/views_shift_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call shift_view,$(corner))))
 
 # Netlist, layout and mode constraints as the flow and the project have them
 $(VIEWS)/final.v $(VIEWS)/final.gds: $(VIEWS)/%: $(BUILD)/% | $(VIEWS)

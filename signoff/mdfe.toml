@@ -17,9 +17,23 @@ gds = "$build/final.gds"
 committed = "views/mdfe.lef"
 built = "$build/views/mdfe.lef"
 
+# functional timing views, one a corner
 [[rebuilt]]
-committed = "views/mdfe_*.lib"
-built = "$build/views/mdfe_*.lib"
+committed = "views/mdfe_slow.lib"
+built = "$build/views/mdfe_slow.lib"
+
+[[rebuilt]]
+committed = "views/mdfe_typ.lib"
+built = "$build/views/mdfe_typ.lib"
+
+[[rebuilt]]
+committed = "views/mdfe_fast.lib"
+built = "$build/views/mdfe_fast.lib"
+
+# shift-mode timing views
+[[rebuilt]]
+committed = "views/mdfe_shift_*.lib"
+built = "$build/views/mdfe_shift_*.lib"
 
 [[mode]]
 name = "func"
