@@ -7,7 +7,9 @@ the clock and power plans, and the design's own hazards. Every fault below was s
 case, and the specification carries its fix. Rows R1 to R10 come from that review. Rows S1 to S4
 come from a second review of the specification as written, and row N1 records a figure that differed
 from the requirements without being a fault. Rows I1 to I3 were found when the sign-off configuration,
-the constraints and the floorplan were checked against the routed block of run r09.
+the constraints and the floorplan were checked against the routed block of run r09. Rows P1 to P6
+come from the review of the clock-gating change of release 1.1 (unit gates, memory read registers,
+MBIST gate), which was given the requirements, the specification and the proposed change.
 
 Runs named in the last column, such as ``stalls``, are runs of the top-level testbench.
 
@@ -176,3 +178,52 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
      - Each closed channel is a fence for its own memories' wrapper cells, and the channels are
        111.06 um high in place of 80.82 um.
      - First global route of run r12, and the congestion picture
+   * - P1
+     - The proposal put the output slice's load enables, which follow ``m_axis_tready`` from the pin,
+       and the intake's beat enable, which follows ``s_axis_tvalid``, into unit enables. The unit
+       gate's clock is earlier and the OR adds levels. If ``m_axis_tready`` rises late in a cycle
+       with two words in the slice and the unit gate misses its setup, the spare word is lost and the
+       front word is sent twice. The intake would take a stale beat.
+     - Serious
+     - No stream pin reaches a unit enable. The output unit uses the registered push and spare flag,
+       which contain both slice enables, and the intake's beat gate stays on the free clock, with the
+       framing counters behind it.
+     - ``stalls`` and ``workload`` runs with the lockstep bench, slow-corner setup of every unit gate
+       enable in the sign-off (run r13)
+   * - P2
+     - The stall now ends at unit gates, earlier in the tree than the leaf gates, behind an OR of up to
+       nine terms. The intake's ``issue_op`` reaches its unit gate from several units' busy flags.
+     - Moderate
+     - Each unit enable is an OR of registered terms with the inverted stall at the last gate. The
+       stall-to-enable paths are checked in the routed risk-path report.
+     - ``risk-paths`` report and sign-off setup (run r13)
+   * - P3
+     - The proposal estimated idle at about 4 mW. By its own figures the memory change saves at most
+       9.45 mW, the MBIST gate 1.45 mW and unit gates over leaf gates alone about 1.2 mW, because
+       the free tree to the 360 remaining free-running flops keeps switching. Idle would be about
+       5.6 mW.
+     - Moderate
+     - The control registers with a hold enable moved behind the unit gates, with their load
+       conditions in the unit enables, and the lanes got one gate for all sixteen. Measured: 4.9 mW
+       with unit gates over leaf gates alone, then the figure of run r13.
+     - ``make power-modes`` (runs r13 attempt 2 and r13)
+   * - P4
+     - A read issued just before a core reset left the read register one word behind the 1.0 design
+       after the reset, since the read-pending flag was cleared by reset.
+     - Minor
+     - Reset sets the read-pending flag, so the first capture cycle after reset loads the macro's
+       output as before.
+     - ``reset_core`` run with the lockstep bench
+   * - P5
+     - A unit gate clocks only gates and control registers, so a stuck-at-1 fault on its enable or on
+       an OR input has no effect in any mode, about 150 faults that no pattern detects.
+     - Minor
+     - None. The faults are redundant by design and are stated in the integration notes.
+     - None
+   * - P6
+     - The proposal's figures did not add up: 7.4 mW placed in a 7.2 mW group, 260 + 174 + 18 free
+       flops against 468 (the lanes' 16 covariance flops were missing), and 30 new gates where the
+       plan gave 22 or 23.
+     - Minor
+     - The run record gives the measured tables.
+     - Run r13

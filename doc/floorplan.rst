@@ -391,6 +391,20 @@ registers. Every pipeline register bank sits behind a clock gate, the kit's ``sg
 ``scan_en`` on its test input. The fanout limit of 8 from the kit's Liberty applies to the clock
 trees as to every other net.
 
+Each unit's leaf gates hang on its unit gate (specification, section "Clock gating"). Before the
+tree is built, every gate that drives other gates is moved to the centre of the gates and registers
+that it drives, and legalized there. The tree builder then runs one trunk from the clock pin to
+each unit gate, and fans out from the unit gate to that unit's leaf gates, so that a closed unit
+gate stops the whole subtree behind it. The free tree from the pin carries only the unit gates, the
+leaf gates of the register file and the memory wrappers, the few registers that see the stream pins,
+the synchronizers and the macro clock buffers. The lane array's gate sits in the middle of the
+lanes, and drives 80 leaf gates and 32 registers.
+
+Behind two gates the registers are clocked about 0.2 ns later than in release 1.0, so near some
+macros every tap of the free tree lies more than 0.65 ns ahead of the registers' mean arrival. The
+macro's clock buffer is then sized, or made a delay cell, during the tree stage, as it is again after
+routing.
+
 ``reg_clk`` drives only the register file, which sits in the west band next to its pins and needs a
 small tree. The two clocks are asynchronous. Commands and status cross through two-stage synchronizers
 and request/acknowledge handshakes, and the staging copy in the core takes the shadow configuration

@@ -23,9 +23,10 @@ Pins
 
 The streams are on the south edge, on Metal4, and every other port is on the west edge, on Metal3.
 The north and east edges carry no pins. Each pin is a rectangle of 0.30 x 1.00 um (1.00 x 0.30 um on
-the west edge) at the die edge, the same in the LEF and in the routed DEF of run r12. The spans below
-give the pin centres in die coordinates, from the die's south-west corner. The floorplan keeps the
-west pins within core y 497.52 to 771.12 um, which is die y 520.20 to 793.80 um.
+the west edge) at the die edge, the same in the LEF and in the routed DEF of run r13, whose pins are
+exactly those of run r12. The spans below give the pin centres in die coordinates, from the die's
+south-west corner. The floorplan keeps the west pins within core y 497.52 to 771.12 um, which is die
+y 520.20 to 793.80 um.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +54,9 @@ west pins within core y 497.52 to 771.12 um, which is die y 520.20 to 793.80 um.
 
 The south order is the FFT engine's own, so the stream wires between the two blocks never cross.
 Every pin is listed with its layer and coordinates in "Pin coordinates", which matches the routed
-DEF of run r12. ``scripts/pin_table.py`` generates that list from the placed layout. It is run with
-``$PYTHON_EXE`` or ``python3`` after the flow has placed the design, and reads the latest placed DEF
-in ``build/flow``.
+DEFs of runs r12 and r13. ``scripts/pin_table.py`` generates that list from the placed layout. It is
+run with ``$PYTHON_EXE`` or ``python3`` after the flow has placed the design, and reads the latest
+placed DEF in ``build/flow``.
 
 .. toctree::
    :maxdepth: 1
@@ -97,11 +98,11 @@ Power
 -----
 
 The block draws its power from the one supply (1.2 V typical). The table gives the routed layout of
-run r12 with the switching activity of three bench runs on the final netlist (``make power-modes``,
-method in the power record of run r11). The sign-off's own power check gives 117.0 mW for the
+run r13 with the switching activity of three bench runs on the final netlist (``make power-modes``,
+method in the power record of run r11). The sign-off's own power check gives SIGNOFF_POWER mW for the
 workload at the typical corner.
 
-.. list-table:: Power by mode, mW (r12)
+.. list-table:: Power by mode, mW (r13)
    :header-rows: 1
 
    * - Mode
@@ -111,30 +112,32 @@ workload at the typical corner.
      - Typical, every clock gate held open
    * - Sustained workload
      - ``test=workload``
-     - 116.5
-     - 96.6
-     - 218.0
+     - 107.4
+     - 89.4
+     - 209.6
    * - Long sink stall (``m_axis_tready`` low)
      - ``test=pauses``, stall window
-     - 8.2
-     - 7.0
-     - 145.6
+     - 2.7
+     - 2.6
+     - 136.3
    * - Idle between frames
      - ``test=pauses``, idle window
-     - 17.7
-     - 14.6
-     - 154.4
+     - 2.7
+     - 2.6
+     - 145.1
 
-The clock gates save 101.5 mW in the workload. Under a stall every gate closes but the register
-port's status gates, and the block draws 7% of its workload power. Idle costs more than a stall,
-mostly in the clock tree, because the read-register gates of the weight, covariance and history
-memories open on ``capture`` alone. Glitch power is not counted, since the runs have no cell delays.
+The clock gates save 102.2 mW in the workload. Between frames and under a long stall every unit gate
+is closed, and the block draws 2.5% of its workload power: the clock tree from the pin to the unit
+gates, the SRAM clock pins, the few registers that see the stream pins and the register port's
+clock. At a frame duty cycle d the average is about d x 107.4 + (1 - d) x 2.7 mW, so 8.0 mW at 5%.
+The first beat of a frame needs no wake-up, since every unit gate opens in the cycle in which one of
+its leaf gates does. Glitch power is not counted, since the runs have no cell delays.
 
 Fill and density
 ----------------
 
 Every gap in the block's rows is filled with the kit's plain filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 101,507 of them in run r12). Decap cells are not used, because they break the
+``sg13g2_fill_8``, 101,469 of them in run r13). Decap cells are not used, because they break the
 kit's rule M1.b. The block has no metal fill and no fill on any other layer. The kit's density rules
 were not run on the block, since the sign-off's DRC check leaves them out and says so in its note
 ("density was not checked"). The chip's fill step must therefore cover the block's area on every
@@ -165,9 +168,9 @@ against it. The port budgets count from the mean arrival over each clock's regis
 ``make views`` prints for each corner with an ideal edge at the clock pin. The registers behind the
 stream and register ports lie close together, and their spread comes from the port clock report of
 ``make port-clocks``. That report times the slow and fast corners only, with the functional
-constraints and so with the driving cells on the clock pins, and its figures differ slightly from the
-views' means. The block keeps the spread under 0.5 ns. All figures are from the routed layout of
-run r12.
+constraints and so with the driving cells on the clock pins. Its means are 0.037 to 0.155 ns later
+than the views' means in run r13. The block keeps the spread under 0.5 ns. All figures are from the
+routed layout of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -180,34 +183,34 @@ run r12.
      - Spread (ns)
    * - ``clk``
      - Slow
-     - 2.232
-     - 2.207 to 2.367, mean 2.267
-     - 0.160
+     - 2.348
+     - 2.310 to 2.584, mean 2.498
+     - 0.274
    * - ``clk``
      - Typical
-     - 1.395
+     - 1.471
      - Not reported
      -
    * - ``clk``
      - Fast
-     - 0.918
-     - 0.894 to 0.945, mean 0.931
-     - 0.051
+     - 0.964
+     - 0.950 to 1.030, mean 1.001
+     - 0.080
    * - ``reg_clk``
      - Slow
-     - 0.909
-     - 0.974 to 0.991, mean 0.983
-     - 0.017
+     - 0.687
+     - 0.832 to 0.855, mean 0.842
+     - 0.024
    * - ``reg_clk``
      - Typical
-     - 0.571
+     - 0.437
      - Not reported
      -
    * - ``reg_clk``
      - Fast
-     - 0.381
-     - 0.395 to 0.405, mean 0.400
-     - 0.010
+     - 0.295
+     - 0.341 to 0.345, mean 0.343
+     - 0.004
 
 Every stream and register port is registered right behind its pin. The budgets below are what the
 chip may use outside the block, in both directions.
@@ -242,7 +245,7 @@ for most of each frame.
 Port timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We checked the timing views of run r12 against these budgets port by port. Each input's setup and
+We checked the timing views of run r13 against these budgets port by port. Each input's setup and
 hold arcs and each output's late and early clock-to-output arcs were looked up at a transition of
 0.1 ns on the clock and data pins, and at the loads of the functional constraints (15 fF on the
 stream outputs, 30 fF on the register-port outputs). With the period T, the setup uncertainty u
@@ -267,81 +270,82 @@ Each corner gives the view's worst value, the limit and the margin, in ns.
      - Worst port
    * - Stream in (``s_axis_*``)
      - Setup
-     - 0.855 / 2.246 / +1.391
-     - 0.513 / 3.083 / +2.570
-     - 0.321 / 3.560 / +3.239
-     - ``s_axis_tvalid``
+     - 0.528 / 2.130 / +1.602
+     - 0.271 / 3.007 / +2.736
+     - 0.139 / 3.514 / +3.375
+     - ``s_axis_tdata[15]``
    * - Stream in (``s_axis_*``)
      - Hold
-     - 1.644 / 2.182 / +0.538
-     - 1.050 / 1.345 / +0.295
-     - 0.715 / 0.868 / +0.153
-     - ``s_axis_tuser[1]`` (slow), ``s_axis_tdata[21]`` (typical, fast)
+     - 1.920 / 2.298 / +0.378
+     - 1.204 / 1.421 / +0.217
+     - 0.785 / 0.914 / +0.129
+     - ``s_axis_tdata[8]`` (slow, typical), ``s_axis_tdata[57]`` (fast)
    * - ``s_axis_tready``
      - Clock to output, max
-     - 3.735 / 6.710 / +2.975
-     - 2.290 / 5.873 / +3.583
-     - 1.470 / 5.396 / +3.926
+     - 3.529 / 6.826 / +3.297
+     - 2.176 / 5.949 / +3.773
+     - 1.406 / 5.442 / +4.037
      - ``s_axis_tready``
    * - ``s_axis_tready``
      - Clock to output, min
-     - 3.702 / 2.282 / +1.420
-     - 2.266 / 1.445 / +0.821
-     - 1.455 / 0.968 / +0.487
+     - 3.519 / 2.398 / +1.121
+     - 2.170 / 1.521 / +0.649
+     - 1.401 / 1.014 / +0.387
      - ``s_axis_tready``
    * - Stream out (``m_axis_*``)
      - Clock to output, max
-     - 3.822 / 5.910 / +2.089
-     - 2.339 / 5.073 / +2.734
-     - 1.505 / 4.596 / +3.091
-     - ``m_axis_tdata[57]``
+     - 4.223 / 6.026 / +1.803
+     - 2.573 / 5.149 / +2.576
+     - 1.636 / 4.642 / +3.006
+     - ``m_axis_tdata[56]``
    * - Stream out (``m_axis_*``)
      - Clock to output, min
-     - 3.021 / 2.282 / +0.739
-     - 1.896 / 1.445 / +0.451
-     - 1.256 / 0.968 / +0.288
-     - ``m_axis_tdata[16]``
+     - 3.375 / 2.398 / +0.977
+     - 2.108 / 1.521 / +0.587
+     - 1.372 / 1.014 / +0.358
+     - ``m_axis_tdata[25]`` (slow), ``m_axis_tdata[58]`` (typical), ``m_axis_tvalid`` (fast)
    * - ``m_axis_tready``
      - Setup
-     - -0.037 / 1.446 / +1.484
-     - -0.098 / 2.283 / +2.381
-     - -0.115 / 2.760 / +2.875
+     - 0.164 / 1.330 / +1.167
+     - 0.017 / 2.207 / +2.190
+     - -0.039 / 2.714 / +2.754
      - ``m_axis_tready``
    * - ``m_axis_tready``
      - Hold
-     - 1.182 / 2.182 / +1.000
-     - 0.767 / 1.345 / +0.578
-     - 0.519 / 0.868 / +0.349
+     - 1.403 / 2.298 / +0.895
+     - 0.880 / 1.421 / +0.541
+     - 0.576 / 0.914 / +0.338
      - ``m_axis_tready``
    * - Register port in
      - Setup
-     - -0.148 / 9.491 / +9.639
-     - -0.091 / 9.829 / +9.920
-     - -0.070 / 10.019 / +10.089
-     - ``reg_wdata[6]``
+     - 0.027 / 9.713 / +9.686
+     - 0.023 / 9.963 / +9.940
+     - 0.009 / 10.105 / +10.096
+     - ``reg_addr[10]`` (slow), ``reg_wdata[4]`` (typical, fast)
    * - Register port in
      - Hold
-     - 0.455 / 0.859 / +0.404
-     - 0.290 / 0.521 / +0.231
-     - 0.193 / 0.331 / +0.138
-     - ``reg_addr[7]`` (slow, typical), ``reg_wdata[14]`` (fast)
+     - 0.248 / 0.637 / +0.389
+     - 0.158 / 0.387 / +0.229
+     - 0.104 / 0.245 / +0.141
+     - ``reg_addr[11]``
    * - Register port out
      - Clock to output, max
-     - 1.785 / 11.309 / +9.524
-     - 1.116 / 10.971 / +9.855
-     - 0.736 / 10.781 / +10.045
+     - 1.491 / 11.087 / +9.596
+     - 0.937 / 10.837 / +9.900
+     - 0.620 / 10.695 / +10.075
      - ``reg_ack``
    * - Register port out
      - Clock to output, min
-     - 1.518 / 0.959 / +0.559
-     - 0.966 / 0.621 / +0.345
-     - 0.650 / 0.431 / +0.219
-     - ``reg_rdata[13]``
+     - 1.287 / 0.737 / +0.550
+     - 0.822 / 0.487 / +0.335
+     - 0.555 / 0.345 / +0.210
+     - ``reg_rdata[18]``
 
-Every port meets its budget at every corner. The smallest margin is the hold of ``reg_wdata[14]``
-at the fast corner (+0.138 ns), followed by the hold of ``s_axis_tdata[21]`` at the fast corner
-(+0.153 ns). Setup and the longest clock-to-output keep at least 1.39 ns. The hold margins bound
-the skew that the chip's own registers on these paths may have against the block's mean arrival.
+Every port meets its budget at every corner. The smallest margin is the hold of ``s_axis_tdata[57]``
+at the fast corner (+0.129 ns), followed by the hold of ``reg_addr[11]`` at the fast corner
+(+0.141 ns). Setup and the longest clock-to-output keep at least 1.167 ns, the setup margin of
+``m_axis_tready`` at the slow corner. The hold margins bound the skew that the chip's own registers
+on these paths may have against the block's mean arrival.
 
 Two things change these figures in the chip's timer. A timer adds each output pin's own
 capacitance (about 3 fF) to the load, which lengthens clock-to-output by about 0.01 ns. A timer that
@@ -418,12 +422,17 @@ clocked by ``clk`` and chain 15 by ``reg_clk``. ``scan_en`` selects shift, and `
 the reset synchronizers and holds BIST off. The tester's inputs and outputs are timed at 10 ns, a
 quarter of the 40 ns shift period.
 
+A unit gate clocks only leaf gates and control registers whose own loads it covers, so a stuck-at-1
+fault on a unit gate's enable, or on one input of the OR that forms it, changes nothing that a
+pattern can observe. These faults, about 150, are redundant by design and belong in the ATPG run's
+list of untestable faults.
+
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed block into ``build/flow/views``, and
-``make views-update`` copies the abstract and the timing views into ``views/``, where they are
-committed. The files of run r12 are these.
+``make views-update`` copies the abstract and the timing views of both modes into ``views/``, where
+they are committed. The files of run r13 are these.
 
 .. list-table::
    :header-rows: 1
@@ -440,6 +449,8 @@ committed. The files of run r12 are these.
      - Timing view at the typical corner, 1.20 V and 25 C
    * - ``views/mdfe_fast.lib``
      - Timing view at the fast corner, 1.32 V, with the cells at -40 C and the SRAMs at -55 C
+   * - ``views/mdfe_shift_slow.lib``, ``mdfe_shift_typ.lib``, ``mdfe_shift_fast.lib``
+     - Timing views of scan shift at the same three corners
    * - ``build/flow/views/final.v``
      - Routed netlist, without the filler cells
    * - ``build/flow/views/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
@@ -453,25 +464,113 @@ committed. The files of run r12 are these.
 
 Each timing view is written in a session of its own, with that corner's libraries and parasitics
 and with propagated clocks, because with several corners loaded the fast view took the slow
-corner's clock-to-output. The constraints are the functional ones without their
-``set_driving_cell`` lines. A view could otherwise count an input's driver into its arcs, the clock
-pins' included, and the chip would then count its own driver twice.
+corner's clock-to-output. The functional views are written with the functional constraints and the
+shift views with the shift constraints, each without its ``set_driving_cell`` lines. A view could
+otherwise count an input's driver into its arcs, the clock pins' included, and the chip would then
+count its own driver twice.
+
+Every timing view gives the die area as the area of the cell, 5,154,049.958 um2 (3,185.76 x
+1,617.84 um), because that is what the block takes from the chip. The view writer gives the sum of
+the cell areas instead (4,839,367.19 um2 in run r13), and ``make views`` replaces it with the area of
+the routed layout's die box.
+
+The shift views name their libraries ``mdfe_shift_slow``, ``mdfe_shift_typ`` and
+``mdfe_shift_fast``, and the cell in them is ``mdfe``, as in the functional views. A chip therefore
+reads the views of one mode at a time, the shift views for its scan shift timing and the functional
+views for everything else. The clock periods and the tester's budgets are not part of a view. They
+stay in the shift constraints (both clocks at 40 ns, 10 ns outside for every scan port).
 
 The views leave out the following, and the chip must carry it where it applies:
 
 * The view writer drops path exceptions with ``-through`` or ``-to``. The bounds of one ``clk``
   period (7.8125 ns, clock latency ignored) on ``bist_done``, ``bist_fail`` and ``scan_out[15:0]``
-  are therefore missing, and the chip must apply them itself.
-* The views cover functional mode only, with ``scan_en``, ``test_mode`` and ``scan_in`` held low.
-  Scan shift must be timed on the netlist and parasitics with the shift constraints.
-* ``rst_n``, ``reg_rst_n`` and ``bist_start`` have setup arcs only. Their removal and hold checks
-  are false paths in the constraints, because the inputs are asynchronous.
-* ``reg_addr[1:0]`` and ``reg_wdata[31:16]``, which no register reads, have no arcs, and neither
-  have ``scan_en``, ``test_mode`` and ``scan_in``.
+  are therefore missing from the functional views, and the chip must apply them itself. In the
+  shift views the dropped exceptions are the bounds between ``clk`` and ``reg_clk``, which no scan
+  chain crosses.
+* Every view holds ``scan_en`` and ``test_mode`` by case analysis, low in the functional views and
+  high in the shift views, so neither port has an arc in any view. The functional views also hold
+  ``scan_in`` low. How ``scan_en`` and ``test_mode`` change between shift and capture must be timed
+  on the netlist and parasitics.
+* In the functional views ``rst_n``, ``reg_rst_n`` and ``bist_start`` have setup arcs only. Their
+  removal and hold checks are false paths in the constraints, because the inputs are asynchronous.
+  The shift views time ``bist_start`` as a ``clk`` input and give it hold arcs as well.
+* ``reg_addr[1:0]`` and ``reg_wdata[31:16]``, which no register reads, have no arcs.
 * The views hold no power data.
 * Both mode constraints source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) to count
   the port delays from the mean clock arrival. Where the chip lacks that file, the means in "Clocks
   and timing" stand in for it.
+
+Scan ports of the shift views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``scan_in`` pin has setup and hold arcs to its chain's clock, ``clk`` for chains 0 to 14 and
+``reg_clk`` for chain 15, and every ``scan_out`` pin has clock-to-output arcs from it. We checked the
+shift views of run r13 against the tester's budgets in the same way as the functional ports in "Port
+timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arrivals and a load of
+30 fF on every output. Each corner gives the view's worst value, the limit and the margin, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 13 17 17 17 20
+
+   * - Ports
+     - Check
+     - Slow
+     - Typical
+     - Fast
+     - Worst port
+   * - ``scan_in[14:0]``
+     - Setup
+     - -0.918 / 26.452 / +27.370
+     - -0.608 / 27.329 / +27.937
+     - -0.403 / 27.836 / +28.239
+     - ``scan_in[10]`` (slow), ``scan_in[3]`` (typical, fast)
+   * - ``scan_in[14:0]``
+     - Hold
+     - 2.061 / 2.298 / +0.237
+     - 1.265 / 1.421 / +0.156
+     - 0.795 / 0.914 / +0.119
+     - ``scan_in[2]``
+   * - ``scan_out[14:0]``
+     - Clock to output, max
+     - 4.458 / 31.148 / +26.690
+     - 2.731 / 30.271 / +27.540
+     - 1.742 / 29.764 / +28.022
+     - ``scan_out[13]``
+   * - ``scan_out[14:0]``
+     - Clock to output, min
+     - 2.964 / 2.398 / +0.566
+     - 1.874 / 1.521 / +0.353
+     - 1.247 / 1.014 / +0.233
+     - ``scan_out[5]``
+   * - ``scan_in[15]``
+     - Setup
+     - 0.016 / 28.113 / +28.097
+     - 0.012 / 28.363 / +28.351
+     - -0.001 / 28.505 / +28.506
+     -
+   * - ``scan_in[15]``
+     - Hold
+     - 0.223 / 0.637 / +0.414
+     - 0.151 / 0.387 / +0.236
+     - 0.102 / 0.245 / +0.143
+     -
+   * - ``scan_out[15]``
+     - Clock to output, max
+     - 1.621 / 29.487 / +27.866
+     - 1.011 / 29.237 / +28.226
+     - 0.665 / 29.095 / +28.430
+     -
+   * - ``scan_out[15]``
+     - Clock to output, min
+     - 1.566 / 0.737 / +0.829
+     - 0.973 / 0.487 / +0.486
+     - 0.645 / 0.345 / +0.300
+     -
+
+Every scan port meets the tester's budget at every corner. Setup and the longest clock-to-output
+keep more than 26 ns, and the hold of ``scan_in[2]`` at the fast corner has the smallest margin
+(+0.119 ns).
 
 The abstract is a block of 3,185.76 x 1,617.84 um with its origin at the die's south-west corner,
 on the site CoreSite. It contains:

@@ -110,7 +110,8 @@ Units and pipeline
 ------------------
 
 Every pipeline register bank sits behind a clock gate (``mdfe_clock_gate``, the kit's
-``sg13g2_slgcp_1`` with ``scan_en`` on its test input). The stall register sits at the
+``sg13g2_slgcp_1`` with ``scan_en`` on its test input), and each unit's gates sit behind one unit gate
+(section "Clock gating"). The stall register sits at the
 ``m_axis_tready`` pin in ``mdfe_output``. Its inverted output is part of every clock-gate enable,
 every state-machine enable and every memory enable in the core, so every stage holds in the next
 cycle, and no read in flight is overwritten. A transfer between two units happens in a cycle in
@@ -148,6 +149,72 @@ slice, which advances on ``m_axis_tvalid`` and ``m_axis_tready``, and the intake
        working configuration on ``clk``.
    * - ``mdfe_mbist``
      - March test of all twelve macros through their BIST pins.
+
+Clock gating
+~~~~~~~~~~~~
+
+The clock is gated at two levels. Each register bank has its leaf gate, whose enable is the bank's
+load condition and includes the inverted stall. Above the leaf gates, each unit has one unit gate at
+the root of its part of the tree: ``u_unit_gate`` in ``mdfe_intake``, ``mdfe_beam_sum``,
+``mdfe_cov_store``, ``mdfe_power``, ``mdfe_frame_end``, ``mdfe_tracker``, ``mdfe_output`` and
+``mdfe_mbist``, and ``u_lane_gate`` in the top for all sixteen lanes, which share their controls. A
+unit gate clocks the unit's leaf gates and its control registers. Its enable is 1 in every cycle in
+which a leaf gate below it opens or one of those registers would load a new value, so every
+register sees exactly the clock edges that it would see on the free clock with its own enable.
+There is no wake-up cycle. The first beat of a frame is taken in the cycle that it arrives, as
+before, and the frame budget is unchanged. All gates are the same wrapper, with ``scan_en`` on the
+test input, so scan shift opens every gate and scan capture sees the functional enables.
+
+The unit enables are built from registers of the unit, the registered stall and registered signals
+from neighbouring units. No stream pin reaches a unit enable, because the unit gate's clock arrives
+earlier than a leaf gate's. Registers whose next value depends on the stream pins stay on the free
+clock: the stall register, ``s_axis_tready``, the output slice's valid flags, the intake's beat
+strobes and framing events. The intake's framing counters load only with an accepted beat and sit
+behind the beat gate. The stall reaches every enable, the unit enables included, in the next cycle.
+
+.. list-table:: Unit gate enables
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Gate
+     - Open while
+   * - Lanes
+     - a lane control (recode, rotator load, multiply, product, accumulate, write-back shift,
+       covariance load) is high and the stall is low, or a lane's saturation flag is set
+   * - Intake
+     - an issue, row start or pipeline stage is valid, the weight port or the clear is active, a
+       grant or boundary request is up or a cube ends, each with the stall low; or a landing beat,
+       a move to the snapshot, a clear start or a finished record packet
+   * - Beam tree
+     - a sum, row or beam is valid and the stall is low
+   * - Covariance store
+     - a write-back, the clear or the write register is active with the stall low, or a lane's
+       saturation flag or the unit's own flag is set
+   * - Power
+     - a beam or pipeline stage is valid, a frame starts, the drain reads or a profile read is
+       pending, with the stall low
+   * - Frame end
+     - the drain, its read pipeline, a full pair, the moment sequence, the clear or a history read is
+       active, with the stall low
+   * - Tracker
+     - a drain starts, a moment arrives, the state machine or a filter step is busy or a zone is
+       pending, with the stall low
+   * - Output
+     - the record FIFO pushes, the slice takes a word, a readout is requested, starts or runs, or
+       words are in the pipeline
+   * - MBIST
+     - a test runs or ``bist_start`` is seen, and for five cycles after the controller returns to
+       idle; reset holds it open
+
+Each memory wrapper's read register loads in the first capture cycle after a read, because the
+macro changes its data outputs only on a read. A flag set by every read and cleared by the capture
+tracks this, and reset sets it. The read register therefore holds the same word in every cycle as if
+it loaded in every capture cycle. BIST keeps the read gate open while ``bist_en`` is high.
+
+Between frames, with no beat, readout, command or BIST, every unit gate is closed, and only the
+tree from the clock pin to the unit gates, the leaf gates of ``mdfe_regs`` and of the memory
+wrappers, the free-running
+registers and the SRAM clock pins switch.
 
 Issue sequence
 ~~~~~~~~~~~~~~
@@ -268,3 +335,9 @@ The RTL was frozen at commit b2fd0ba, the last change to ``rtl/``, once the rout
 sign-off reports called for no further change. The outline was fixed at the same point (section
 "Floorplan and clocking"). From then on an RTL change needs a reason from a report, a review or a
 failing test, given in its commit message.
+
+Release 1.1 changed the RTL once, at commit 6e0aa61, for the clock gating of section "Clock
+gating". The reason was the clock-tree power report of the 1.0 layout (run r13), and the change
+went through the design review (rows P1 to P6). The function is that of release 1.0: the bench is
+unchanged and passes with the same frame cycles, and a lockstep bench compares every unit's outputs
+with the 1.0 RTL in every run.
