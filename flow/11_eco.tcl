@@ -38,6 +38,27 @@ global_route -start_incremental
 repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -skip_placing_again
+
+# Core reset port buffer
+# Setup repair in the placement stage rebuffered the reset from its pin and left the synchronizers and the
+# reset bypass on the pin net (run r13, first sign-off: port_buffers). One buffer beside the pin takes them.
+set reset_pin [$block findBTerm rst_n]
+set reset_loads {}
+set reset_buffered 0
+foreach iterm [[$reset_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend reset_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set reset_buffered [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]
+    }
+}
+if {[llength $reset_loads] > 1 || !$reset_buffered} {
+    set box [$reset_pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] + 10.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $reset_loads] -location [list $pin_x $pin_y] \
+        -buffer_name reset_port_buffer -net_name reset_port
+    puts "rst_n: a port buffer for [llength $reset_loads] loads"
+}
 join_fences in
 detailed_placement
 check_placement -verbose
