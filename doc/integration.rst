@@ -137,7 +137,7 @@ Fill and density
 ----------------
 
 Every gap in the block's rows is filled with the kit's plain filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 101,469 of them in run r13). Decap cells are not used, because they break the
+``sg13g2_fill_8``, 101,466 of them in run r13). Decap cells are not used, because they break the
 kit's rule M1.b. The block has no metal fill and no fill on any other layer. The kit's density rules
 were not run on the block, since the sign-off's DRC check leaves them out and says so in its note
 ("density was not checked"). The chip's fill step must therefore cover the block's area on every
@@ -168,7 +168,7 @@ against it. The port budgets count from the mean arrival over each clock's regis
 ``make views`` prints for each corner with an ideal edge at the clock pin. The registers behind the
 stream and register ports lie close together, and their spread comes from the port clock report of
 ``make port-clocks``. That report times the slow and fast corners only, with the functional
-constraints and so with the driving cells on the clock pins. Its means are 0.037 to 0.155 ns later
+constraints and so with the driving cells on the clock pins. Its means are 0.037 to 0.154 ns later
 than the views' means in run r13. The block keeps the spread under 0.5 ns. All figures are from the
 routed layout of run r13.
 
@@ -184,7 +184,7 @@ routed layout of run r13.
    * - ``clk``
      - Slow
      - 2.348
-     - 2.310 to 2.584, mean 2.498
+     - 2.310 to 2.584, mean 2.497
      - 0.274
    * - ``clk``
      - Typical
@@ -199,7 +199,7 @@ routed layout of run r13.
    * - ``reg_clk``
      - Slow
      - 0.687
-     - 0.832 to 0.855, mean 0.842
+     - 0.832 to 0.855, mean 0.841
      - 0.024
    * - ``reg_clk``
      - Typical
@@ -270,7 +270,7 @@ Each corner gives the view's worst value, the limit and the margin, in ns.
      - Worst port
    * - Stream in (``s_axis_*``)
      - Setup
-     - 0.528 / 2.130 / +1.602
+     - 0.528 / 2.130 / +1.603
      - 0.271 / 3.007 / +2.736
      - 0.139 / 3.514 / +3.375
      - ``s_axis_tdata[15]``
@@ -282,15 +282,15 @@ Each corner gives the view's worst value, the limit and the margin, in ns.
      - ``s_axis_tdata[8]`` (slow, typical), ``s_axis_tdata[57]`` (fast)
    * - ``s_axis_tready``
      - Clock to output, max
-     - 3.529 / 6.826 / +3.297
-     - 2.176 / 5.949 / +3.773
-     - 1.406 / 5.442 / +4.037
+     - 3.536 / 6.826 / +3.290
+     - 2.180 / 5.949 / +3.769
+     - 1.408 / 5.442 / +4.034
      - ``s_axis_tready``
    * - ``s_axis_tready``
      - Clock to output, min
-     - 3.519 / 2.398 / +1.121
-     - 2.170 / 1.521 / +0.649
-     - 1.401 / 1.014 / +0.387
+     - 3.525 / 2.398 / +1.127
+     - 2.174 / 1.521 / +0.653
+     - 1.403 / 1.014 / +0.389
      - ``s_axis_tready``
    * - Stream out (``m_axis_*``)
      - Clock to output, max
@@ -522,8 +522,8 @@ timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arriv
    * - ``scan_in[14:0]``
      - Setup
      - -0.918 / 26.452 / +27.370
-     - -0.608 / 27.329 / +27.937
-     - -0.403 / 27.836 / +28.239
+     - -0.609 / 27.329 / +27.938
+     - -0.404 / 27.836 / +28.240
      - ``scan_in[10]`` (slow), ``scan_in[3]`` (typical, fast)
    * - ``scan_in[14:0]``
      - Hold
