@@ -99,7 +99,7 @@ Power
 
 The block draws its power from the one supply (1.2 V typical). The table gives the routed layout of
 run r13 with the switching activity of three bench runs on the final netlist (``make power-modes``,
-method in the power record of run r11). The sign-off's own power check gives SIGNOFF_POWER mW for the
+method in the power record of run r11). The sign-off's own power check gives 108.0 mW for the
 workload at the typical corner.
 
 .. list-table:: Power by mode, mW (r13)

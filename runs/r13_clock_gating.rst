@@ -206,6 +206,31 @@ clock pins (0.71 mW, ungated, since the macro clock taps set the read path's lea
 see the stream pins or synchronize (0.26 mW) and the register port's clock. Routed clock wire ahead
 of the gates fell from 64.8 mm (r12) to 25.6 mm.
 
+Sign-off
+--------
+
+``signoff run signoff/mdfe.toml --record`` on the final layout (commit 2e8f67f's flow and views,
+60 minutes with twelve jobs) ended ``SIGNOFF PASS mdfe: 30 passed``, with the locked limits and the
+locked testbench, and wrote ``runs/signoff.csv``. Lines from its report::
+
+    PASS  slack        39 of 39 items passed
+      hold/func/fast_1p32V_m40C   0.078123 ns, u_frame_end.mantissa_a_q[5] to u_hist_mem_0.u_macro/A_DIN[53]
+      hold/shift/fast_1p32V_m40C  0.06918 ns, scan_in[2] to u_cov_mem_0.rdata[0]/SCD
+    PASS  electrical   19 of 19 items passed
+    PASS  power        108 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+    PASS  ir           drop/VDD 0.0915 %, drop/VSS 0.10833 % (at most 3)
+    PASS  coverage     lines 98.824 %, branches 95.369 % (at least 90)
+    PASS  mutants      27 of 30 caught (at least 85 %), control 18 of 20 (at least 70 %)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    figures: setup_slack_ns=0.57589 hold_slack_ns=0.06918 power_mw=107.99 cell_area_um2=2.1473e+06
+
+Setup holds by +0.576 ns and hold by +0.069 ns, now on a scan input in shift mode; the ``bist_start``
+path of 1.0 (+0.020 ns) is no longer among the worst. The sign-off's power figure fell from 117.02 to
+107.99 mW. Branch coverage fell from 97.4% to 95.4%: the stall arms of the valid registers that
+moved behind unit gates are never taken, since a stall closes those gates first. Mutants fell from
+28 of 30 and 19 of 20 to 27 of 30 and 18 of 20 (survivors in the README).
+
 Not checked
 -----------
 
