@@ -141,6 +141,18 @@ Runs
      - 2.14
      - ``r12_channel_fences.rst``
 
+   * - r13
+     - 47f8381, 45ccb92
+     - Clock gating for idle (unit gates, memory read registers, MBIST gate), fences open for the
+       clock tree; detailed route, ECO, GDS, whole sign-off, release run
+     - +0.576 (sign-off)
+     - 0.000
+     - +0.069 (sign-off)
+     - 43 tracks on 36 edges (after repair)
+     - 0 (router and deck)
+     - 2.15
+     - ``r13_clock_gating.rst``
+
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
 on the flow times the slow corner with 12% more wire capacitance and the fast one with 12% less, as
