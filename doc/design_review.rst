@@ -9,7 +9,12 @@ come from a second review of the specification as written, and row N1 records a 
 from the requirements without being a fault. Rows I1 to I3 were found when the sign-off configuration,
 the constraints and the floorplan were checked against the routed block of run r09. Rows P1 to P6
 come from the review of the clock-gating change of release 1.1 (unit gates, memory read registers,
-MBIST gate), which was given the requirements, the specification and the proposed change.
+MBIST gate), which was given the requirements, the specification and the proposed change. Rows E1 to
+E6 come from the review of change 1 of release 1.2 (the status-copy reset), given the requirements,
+the specification, the interface document and the patch. It worked each reset alone, both resets
+moving in one ``reg_clk`` cycle in both orders, a reset during a read, a status copy and a flag
+clear, power-up, and scan with ``test_mode``, cycle by cycle in both the 1.1 and the patched
+register file. The patch itself changed no read in any of these cases. E1 to E4 were already in 1.1.
 
 Runs named in the last column, such as ``stalls``, are runs of the top-level testbench.
 
@@ -227,3 +232,53 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
      - Minor
      - The run record gives the measured tables.
      - Run r13
+   * - E1
+     - After ``reg_rst_n`` alone, at power-up or after both resets, the first ``STATUS`` read returns
+       zero in bits 2 to 6, 9 to 14 and 31:16, since the register domain's copy of the core's bits
+       is still at its reset value. The next read shows the core's sticky flags and frame count
+       again, so a host that reads and clears the flags at once misses them.
+     - Serious
+     - The interface document now states that these bits read zero until the first copy after the
+       resets, and that a host waits 16 ``reg_clk`` cycles after ``core_reset`` falls. A read that
+       waits for the first copy needs a new register and read hold, left for a later change, which
+       the spare cells allow as a metal-only fix.
+     - ``reset_order`` run (reads after each reset)
+   * - E2
+     - ``weights_invalid`` resets to 1 in the core but to 0 in the status copy, so for one or two
+       ``reg_clk`` cycles after ``core_reset`` falls a read shows ``core_reset`` and
+       ``weights_invalid`` both 0 while the core clears its memories.
+     - Serious
+     - As E1: stated in the interface document, with the same wait. The RTL fix (the copy's bit
+       reset to 1, and the read hold of E1) is left for a later change.
+     - ``reset_order`` run
+   * - E3
+     - ``rst_n`` clears the status copy during a ``reg_clk`` cycle in which ``rdata_q`` captures a
+       ``STATUS`` read, so that read can return a mix of the old and the reset state.
+     - Minor
+     - Stated in the interface document (section "Where requests meet"). A fix resets the copy from
+       the register domain alone and clears it synchronously while ``core_reset_q`` is set.
+     - None; the case needs a netlist simulation with delays
+   * - E4
+     - ``reg_rst_n`` that falls within one ``clk`` cycle of the core taking a command lets the core
+       carry out the command, while the port drops it without ``command_dropped``.
+     - Minor
+     - The interface document now says that such a command is carried out or dropped, and the port
+       does not say which. The core takes the request one cycle before it can see the reset.
+     - None
+   * - E5
+     - The specification said that the status copy is released exactly when the AND of the two
+       synchronizers released it. The new synchronizer resolves on its own and can release one
+       ``reg_clk`` edge before or after the register domain.
+     - Note
+     - The specification now says two or three edges, which no register can observe, because a
+       status copy and a flag clear both wait for a handshake that the register domain's reset
+       holds off.
+     - ``reset_order`` run; the equivalence check of the change's netlist
+   * - E6
+     - With ``test_mode`` high the bypass passes the AND of both reset pins to the status copy, as
+       in 1.1, so the rule that no logic drives a reset pin holds only in functional mode.
+     - Note
+     - The specification states the rule for ``test_mode`` low and asks a tester not to move both
+       reset pins in one cycle.
+     - Reset-structure check (``make reset-structure``), which follows the bypass as the
+       synchronizer's output

@@ -447,6 +447,12 @@ recurred after the write. Sticky bits are cleared by writing 1 to
 them in ``STATUS`` or by the clear-flags command, and by the reset of the domain that holds them
 (bit 8 in the register domain, bits 9 to 14 in the core domain).
 
+Either reset also clears the register domain's copy of the core's bits, and the first copy after
+the resets arrives up to four ``reg_clk`` edges after the register domain has left reset and
+``core_reset`` has fallen. Until then bits 2 to 6, 9 to 14 and 31:16 read as zero, even where the
+core holds a sticky flag or ``weights_invalid``. A host that needs the core's state after a reset
+reads ``STATUS`` until ``core_reset`` is 0, waits 16 ``reg_clk`` cycles and reads it again.
+
 Commands
 --------
 
@@ -502,9 +508,13 @@ Where requests meet
    * - ``reg_rst_n`` alone
      - The register domain returns to reset state and the shadow is loaded with its defaults in the
        first ``reg_clk`` cycle after the reset ends. The core keeps running with its working set.
-       A command crossing at the reset is dropped. A request held during the reset is taken after it.
+       A command crossing at the reset is either carried out by the core or dropped, and the port
+       does not say which. A request held during the reset is taken after it.
    * - Both resets
      - Everything returns to reset state, as for each reset alone.
+   * - ``STATUS`` read against ``rst_n``
+     - A read that is captured in the ``reg_clk`` cycle in which ``rst_n`` falls can return a mix
+       of the state before the reset and the reset state. The next read is correct.
 
 Resets
 ------

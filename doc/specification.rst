@@ -328,6 +328,61 @@ order puts 128 cells between two updates of one bin. The memories are undefined 
 every core reset and after BIST the intake writes zeros to every weight, covariance and history
 word. Profiles need no clear, since the first range bin of each window writes its bins.
 
+Reset scheme
+------------
+
+The block has two reset pins, ``rst_n`` for the core on ``clk`` and ``reg_rst_n`` for the register
+port on ``reg_clk``. Each is asserted asynchronously and released through a two-stage reset
+synchronizer (``mdfe_reset_sync``) in every domain that it serves. The first stage's data input is
+tied high, and both stages are reset by the raw reset. The synchronizer's output is its second stage,
+or the raw reset itself while ``test_mode`` is high, so that scan controls every reset from a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Clock
+     - Raw reset
+     - Resets
+   * - ``u_reset_sync_core``
+     - ``clk``
+     - ``rst_n``
+     - The whole core (``core_rst_n``)
+   * - ``u_regs.u_reset_sync_reg``
+     - ``reg_clk``
+     - ``reg_rst_n``
+     - The register port
+   * - ``u_regs.u_reset_sync_reg_seen``
+     - ``clk``
+     - ``reg_rst_n``
+     - Nothing directly. It feeds the register ``reg_alive_q``, which drops the core end of the
+       register handshakes while the register port is in reset
+   * - ``u_regs.u_reset_sync_core_seen``
+     - ``reg_clk``
+     - ``rst_n``
+     - Nothing directly. It feeds the register ``core_reset_q``, which holds off requests to a core in reset
+   * - ``u_regs.u_reset_sync_status``
+     - ``reg_clk``
+     - ``rst_n`` and ``reg_rst_n``
+     - The status copy and the flag suppression
+
+With ``test_mode`` low, every asynchronous reset pin of a register is driven, through buffers and
+inverters only, by a synchronizer's output. The only exception is a synchronizer's own two stages,
+which take the raw reset: a reset pin through buffers, or for ``u_reset_sync_status`` the AND of
+both reset pins. No other logic drives a reset pin, so every reset is released by a register on
+the clock of the registers that it resets. With ``test_mode`` high the bypass passes the raw reset,
+and for the status copy that is the AND of both pins, so a tester must not move the two reset pins
+in one cycle. The project's reset-structure check holds a netlist to this rule.
+
+The status copy must be cleared by either reset, since it holds core state that the register port
+shows. Release 1.1 took its reset from the AND of two synchronizer outputs, one of each pin. Release
+1.2 joins the two pins ahead of one synchronizer on ``reg_clk`` instead. The status copy is then
+reset as soon as either pin falls, as before, and released two or three ``reg_clk`` edges after the
+later pin rises. That can differ by one edge from the release of the register domain, which no
+register can observe, since a status copy and a flag clear both wait for a handshake that the
+register domain's own reset holds off. The change was made on the
+routed layout of release 1.1 as an engineering change order.
+
 RTL freeze
 ----------
 
