@@ -107,7 +107,13 @@ $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb $(CORNER_FILES) $(RCX_RULES) \
     tools/tools.mk tools/post_detail_route.tcl))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb $(CORNER_FILES) $(RCX_RULES)))
+# The routed layout of the flow, or, in the second make of an ECO (make/eco.mk), that of the ECO's last step
+FINAL_FROM ?=
+ifeq ($(FINAL_FROM),)
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/11_eco.odb
+else
+$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(FINAL_FROM)
+endif
 
 # GDS: the routed DEF with the kit's cell and macro layouts
 GDS_INPUTS = scripts/merge_gds.py $(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) \
@@ -191,7 +197,8 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function lockstep lockstep-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed
+ci: check-tools ci-function lockstep lockstep-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
+    eco eco-checks
 
 .PHONY: check-tools
 check-tools:
@@ -204,17 +211,24 @@ ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-c
 .PHONY: ci-routed
 ci-routed: $(ROUTED_CHECKS) $(addsuffix -fails,$(ROUTED_CHECKS))
 
-ci-function:
+ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-function-eco1
 
 ci-early: $(BUILD)/7_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
 
-# Whole sign-off of the routed block, after the project's own checks; SIGNOFF_ARGS=--record writes runs/signoff.csv
+# Whole sign-off of release 1.1's routed block and of the change order's, after the project's own checks of both;
+# SIGNOFF_ARGS=--record writes runs/signoff.csv
+ECO_SIGNOFF_CONFIG := signoff/mdfe-eco1.toml
 .PHONY: signoff
-signoff: gds check-floorplan ci-routed views
+signoff: gds check-floorplan ci-routed views eco-gds eco-views eco-checks
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out build/signoff/mdfe $(SIGNOFF_ARGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-eco1 $(SIGNOFF_ARGS)
 
 # Equivalence, gate-level simulation and port clock reports, after the paths above
 include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk \
     make/lockstep.mk
+ifeq ($(FINAL_FROM),)
+include make/eco.mk make/reset_structure.mk
+endif

@@ -444,6 +444,28 @@ outputs at a quarter of the period (10 ns). ``scan_en`` drives every scan flip-f
 gate, and gets a buffer tree of its own under the fanout limit. The chain lengths come from
 synthesis and are recorded in runs/.
 
+Spare cells
+-----------
+
+Release 1.2 seeds spare cells, so that the next functional fix can be made in the metal layers
+alone. A cluster holds one cell of each kind that small fixes use: two inverters (``inv_1`` and
+``inv_2``), a buffer (``buf_2``), ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and a
+flip-flop (``dfrbpq_1``). Their inputs are tied low by three ``tielo`` cells of at most seven loads
+each, and the flip-flop's reset is tied high by a ``tiehi``, so that a flip-flop put to use needs
+only its clock and data. That makes 13 cells a cluster.
+
+A fix must reach its cluster with short wires, so every register should lie within about 150 um of
+one. The clusters stand on a square grid, and the farthest point from a grid of pitch p is p / sqrt(2)
+from its nearest node, so a pitch of 200 um gives 141 um. The core (3,145 by 1,572 um) holds
+16 by 8 such nodes. A node that falls on a macro moves to the nearest row, which puts clusters into
+the memory channels on both sides, and a node within 60 um of another is dropped. That leaves 122
+clusters and 1,586 cells, 1.3% of the routed cells, in about 1% of the cell area. A register still
+farther than 150 um from every node would get a cluster of its own, and none does.
+
+The gates are ``dont_touch``, so that repair never takes them. The flip-flops are left free, since
+the tree builder stops on a ``dont_touch`` flip-flop. The spare flip-flops are not in a scan chain.
+The clusters' places are given in the integration notes (section "Spare cells").
+
 Cell budget
 -----------
 

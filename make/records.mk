@@ -40,8 +40,9 @@ risk-paths-fails: $(RISK_INPUTS)
 # Flops on the scan chains and behind clock gates, by unit
 COVERAGE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_sram/verilog/$(MACRO_SINGLE).v \
     $(KIT)/sg13g2_sram/verilog/$(MACRO_DUAL).v
-COVERAGE_INPUTS = scripts/report_flop_coverage.py scripts/trace_scan_chains.py flow/settings.tcl $(COVERAGE_MODELS)
-COVERAGE = python3 -B scripts/report_flop_coverage.py --top $(DESIGN) --models $(COVERAGE_MODELS) --settings flow/settings.tcl
+COVERAGE_INPUTS = scripts/report_flop_coverage.py scripts/trace_scan_chains.py flow/settings.tcl eco/settings.tcl $(COVERAGE_MODELS)
+COVERAGE = python3 -B scripts/report_flop_coverage.py --top $(DESIGN) --models $(COVERAGE_MODELS) --settings flow/settings.tcl \
+    --spare-settings eco/settings.tcl
 COVERAGE_BROKEN := $(RECORDS)/coverage_broken
 
 flop-coverage: $(RECORDS)/flop_coverage.passed

@@ -69,7 +69,9 @@ def clock_source(design, net):
     return ("loop", net)
 
 
-def scan_reason(flop, clock, synchronizer, chain_clocks):
+def scan_reason(flop, clock, synchronizer, chain_clocks, spare):
+    if spare.search(plain(flop)):
+        return "spare flop, off the chains until a fix uses it"
     if synchronizer.search(plain(flop)):
         return "synchronizer stage kept off the chains"
     if clock[0] == "port" and clock[1] not in chain_clocks:
@@ -77,8 +79,10 @@ def scan_reason(flop, clock, synchronizer, chain_clocks):
     return None
 
 
-def gate_reason(flop, clock, synchronizer, gated_clocks):
+def gate_reason(flop, clock, synchronizer, gated_clocks, spare):
     name = plain(flop)
+    if spare.search(name):
+        return "spare flop, clock tied low until a fix uses it"
     if clock[0] != "port":
         return None
     if synchronizer.search(name):
@@ -101,6 +105,7 @@ def main():
     arguments.add_argument("--top", required=True)
     arguments.add_argument("--models", nargs="+", required=True)
     arguments.add_argument("--settings", required=True)
+    arguments.add_argument("--spare-settings", required=True, help="settings that name the spare cells")
     arguments.add_argument("--report", required=True)
     arguments.add_argument("--list", required=True, help="every flop left out, with its reason")
     options = arguments.parse_args()
@@ -109,6 +114,7 @@ def main():
         synchronizer = re.compile(setting(options.settings, "synchronizer_pattern"))
         chain_clocks = setting(options.settings, "scan_clocks").split()[0::2]
         scan_enable = setting(options.settings, "scan_enable")
+        spare = re.compile(setting(options.spare_settings, "spare_pattern"))
         design = netlist.load(options.netlist, options.top, options.models)
     except (netlist.NetlistError, OSError, ValueError, re.error) as error:
         sys.exit(f"FAIL {error}")
@@ -160,7 +166,7 @@ def main():
             for row in counts:
                 row[1] += 1
         else:
-            reason = scan_reason(flop, clock, synchronizer, chain_clocks)
+            reason = scan_reason(flop, clock, synchronizer, chain_clocks, spare)
             cell, pins = design.instances[flop]
             if reason is None and not netlist.SCAN_FLOP.match(cell):
                 reason = f"unexplained (a {cell}, with no scan input)"
@@ -175,7 +181,7 @@ def main():
             for row in counts:
                 row[2] += 1
         else:
-            reason = gate_reason(flop, clock, synchronizer, gated_clocks)
+            reason = gate_reason(flop, clock, synchronizer, gated_clocks, spare)
             if reason is None:
                 reason = f"unexplained (clock from {clock[0]} {plain(clock[1])})"
                 problems.append(f"{plain(flop)}: not behind a clock gate, {reason}")
