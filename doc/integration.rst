@@ -432,7 +432,9 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed block into ``build/flow/views``, and
 ``make views-update`` copies the abstract and the timing views of both modes into ``views/``, where
-they are committed. The files of run r13 are these.
+they are committed. The files of run r13 (release 1.1) are these. Release 1.2 hands off the views of
+its changed layout (run r14), which ``make eco-views`` writes into ``build/eco/views``, with the
+committed copies in ``views/eco1/`` under the same names. Only release 1.2 has the scan switch views.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +453,8 @@ they are committed. The files of run r13 are these.
      - Timing view at the fast corner, 1.32 V, with the cells at -40 C and the SRAMs at -55 C
    * - ``views/mdfe_shift_slow.lib``, ``mdfe_shift_typ.lib``, ``mdfe_shift_fast.lib``
      - Timing views of scan shift at the same three corners
+   * - ``views/eco1/mdfe_scan_slow.lib``, ``mdfe_scan_typ.lib``, ``mdfe_scan_fast.lib``
+     - Timing views of the switch between shift and capture at the same three corners (release 1.2)
    * - ``build/flow/views/final.v``
      - Routed netlist, without the filler cells
    * - ``build/flow/views/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
@@ -487,10 +491,11 @@ The views leave out the following, and the chip must carry it where it applies:
   are therefore missing from the functional views, and the chip must apply them itself. In the
   shift views the dropped exceptions are the bounds between ``clk`` and ``reg_clk``, which no scan
   chain crosses.
-* Every view holds ``scan_en`` and ``test_mode`` by case analysis, low in the functional views and
-  high in the shift views, so neither port has an arc in any view. The functional views also hold
-  ``scan_in`` low. How ``scan_en`` and ``test_mode`` change between shift and capture must be timed
-  on the netlist and parasitics.
+* The functional and shift views hold ``scan_en`` and ``test_mode`` by case analysis, low in the
+  functional views and high in the shift views. The functional views also hold ``scan_in`` low.
+  Only the scan switch views give ``scan_en`` arcs (see "Scan enable of the scan switch views"),
+  and ``test_mode`` has an arc in no view, so its own changes must be timed on the netlist and
+  parasitics.
 * In the functional views ``rst_n``, ``reg_rst_n`` and ``bist_start`` have setup arcs only. Their
   removal and hold checks are false paths in the constraints, because the inputs are asynchronous.
   The shift views time ``bist_start`` as a ``clk`` input and give it hold arcs as well.
@@ -571,6 +576,56 @@ timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arriv
 Every scan port meets the tester's budget at every corner. Setup and the longest clock-to-output
 keep more than 26 ns, and the hold of ``scan_in[2]`` at the fast corner has the smallest margin
 (+0.119 ns).
+
+Scan enable of the scan switch views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan switch views (``mdfe_scan_slow``, ``mdfe_scan_typ`` and ``mdfe_scan_fast``, cell ``mdfe``)
+are written from the shift constraints with ``scan_en`` left free and ``test_mode`` still held
+high, so ``scan_en`` has setup and hold arcs to ``clk`` and to ``reg_clk`` for the tester's switch
+between shift and capture. It reaches the scan enables of 18,259 ``clk`` flops and 268 ``reg_clk``
+flops and the test enables of 195 clock gates. The gates set the setup arcs, because their clock
+pins sit early in the tree, and the flops set the hold arcs. Every other arc equals the shift view's
+within 0.4 ps (the flops' clock-to-output now also takes its arc for a low scan enable), so a chip
+can read these views in place of the shift views. The table gives the view's value, the limit and
+the margin in ns, found as in "Scan ports of the shift views" with the tester's 10 ns outside on
+each clock. The figures are those of the views written in the same way from the layout of run r13,
+before the change of release 1.2, which added two ``reg_clk`` flops far from these paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 13 17 17 17 20
+
+   * - Clock
+     - Check
+     - Slow
+     - Typical
+     - Fast
+     - Set by
+   * - ``clk``
+     - Setup
+     - 1.608 / 26.452 / +24.844
+     - 0.976 / 27.329 / +26.353
+     - 0.611 / 27.836 / +27.225
+     - Clock gate ``u_lane_gate``
+   * - ``clk``
+     - Hold
+     - 1.760 / 2.298 / +0.538
+     - 1.033 / 1.421 / +0.388
+     - 0.617 / 0.914 / +0.297
+     - Flops ``u_hist_mem_1.rdata``
+   * - ``reg_clk``
+     - Setup
+     - 1.667 / 28.113 / +26.446
+     - 1.043 / 28.363 / +27.320
+     - 0.683 / 28.505 / +27.822
+     - Clock gate ``u_regs.u_status_copy_gate``
+   * - ``reg_clk``
+     - Hold
+     - -0.764 / 0.637 / +1.401
+     - -0.489 / 0.387 / +0.876
+     - -0.331 / 0.245 / +0.576
+     - Flops ``u_regs.gen_zone[5]``
 
 The abstract is a block of 3,185.76 x 1,617.84 um with its origin at the die's south-west corner,
 on the site CoreSite. It contains:
