@@ -27,4 +27,13 @@ set report [open $eco/reports/$stage.rpt a]
 puts $report "router violations $violations"
 close $report
 
+# Repair is limited to what the change breaks. The first change broke nothing, so this step has no repair and
+# stops the ECO where a later change leaves negative slack or a router violation.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts [format "worst slack: setup %.3f ns, hold %.3f ns; router violations %d" $setup_slack $hold_slack $violations]
+if {$setup_slack < 0 || $hold_slack < 0 || $violations} {
+    error "the change leaves negative slack or router violations, which this step does not repair"
+}
+
 write_db $eco/5_finish.odb

@@ -46,14 +46,27 @@ $(ECO)/plan.tcl: $(ECO_STAMPS)/plan.sha256 | $(ECO_LOGS)
 	python3 -B eco/eco_plan.py $(NETLIST) $(ECO_NETLIST) $(addprefix --lib ,$(firstword $(SLOW_LIBS))) --plan $@ 2>&1 | \
 	    tee $(ECO_LOGS)/plan.log
 
-# The start must be the routed layout of release 1.1
-.PHONY: eco-start
+# The start must be the routed layout of release 1.1, whose DEF digest eco/start_def.sha256 holds
+START_CHECK = sha256sum $(1) | cut -d' ' -f1 > $(2); \
+    if ! cmp -s $(2) eco/start_def.sha256; then \
+        echo "the start layout is not that of release 1.1: DEF $$(cat $(2)), release $$(cat eco/start_def.sha256)"; exit 1; fi; \
+    echo "start layout: DEF $$(cat $(2)), that of release 1.1"
+.PHONY: eco-start eco-start-fails
 eco-start: $(BUILD)/final.def
-	sha256sum $(BUILD)/final.def | cut -d' ' -f1 > $(ECO)/start_def.sha256
-	if ! cmp -s $(ECO)/start_def.sha256 eco/start_def.sha256; then \
-	    echo "the start layout is not that of release 1.1: DEF $$(cat $(ECO)/start_def.sha256), release $$(cat eco/start_def.sha256)"; \
-	    exit 1; fi
-	echo "start layout: DEF $$(cat $(ECO)/start_def.sha256), that of release 1.1"
+	mkdir -p $(ECO)
+	$(call START_CHECK,$(BUILD)/final.def,$(ECO)/start_def.sha256)
+
+# A copy of the start DEF with one component moved by one database unit must fail
+eco-start-fails: $(BUILD)/final.def
+	mkdir -p $(ECO)/check
+	awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " word[4] + 1 " " substr($$0, RSTART + RLENGTH); done = 1 } 1' \
+	    $(BUILD)/final.def > $(ECO)/check/moved.def
+	! cmp -s $(BUILD)/final.def $(ECO)/check/moved.def
+	if ( $(call START_CHECK,$(ECO)/check/moved.def,$(ECO)/check/moved.sha256) ) > $(ECO)/check/start_fails.log 2>&1; then \
+	    echo "start check passed a moved layout"; exit 1; fi
+	grep -q '^the start layout is not that of release 1.1' $(ECO)/check/start_fails.log
+	echo "start check failed the moved layout, as it must"
 
 # ECO steps, each from the database of the one before
 ECO_COMMON := flow/settings.tcl eco/settings.tcl $(KIT_FILES)
@@ -80,14 +93,24 @@ eco-views: eco
 
 # The project's checks of the routed block on the ECO's layout, and the reset structure of both layouts
 ECO_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-clocks risk-paths flop-coverage macro-loads
-eco-checks: eco reset-structure reset-structure-fails
+eco-checks: eco eco-start-fails reset-structure reset-structure-fails
 	$(ECO_MAKE) $(ECO_CHECKS)
 
-# Pictures with the patch and the spare clusters marked
+# Picture with the patch and the spare clusters marked
 .PHONY: eco-picture
 eco-picture: eco
-	ECO_BUILD=$(ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/picture.tcl 2>&1 | tee $(ECO_LOGS)/picture.log
+	python3 -B eco/eco_picture.py --def $(ECO)/final.def --lef $(MACRO_LEFS) --clusters $(ECO)/reports/spare_clusters.csv \
+	    --patch '^(eco1_|u_regs\.u_reset_sync_status\.)' --out $(ECO)/eco.png
 
 # The patched copy of the RTL alone, for the ECO's function checks
 .PHONY: eco-src
 eco-src: $(ECO_FILELIST)
+
+# Congestion of the incremental global route, on the start and on the ECO's layout
+.PHONY: eco-congestion
+eco-congestion: eco
+	$(ECO_LAYOUT) eco/start_congestion.tcl 2>&1 | tee $(ECO_LOGS)/start_congestion.log
+	for layout in start eco; do \
+	    python3 -c 'import re, sys; c = [int(x) for x in re.findall(r"congestion:(\d+)", open(sys.argv[1]).read())]; \
+	        print(f"{sys.argv[2]}: {len(c)} gcell edges over capacity by {sum(c)} tracks, at most {max(c or [0])}")' \
+	        $(ECO)/reports/congestion_$$layout.rpt $$layout; done | tee $(ECO)/reports/congestion.txt
