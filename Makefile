@@ -197,7 +197,7 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function lockstep lockstep-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
+ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
     eco eco-checks
 
 .PHONY: check-tools

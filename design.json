@@ -61,7 +61,7 @@
       "+test=regs +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_reg +seed=6",
-      "+test=reset_both +seed=7",
+      "+test=reset_order+reset_both +seed=7",
       "+test=readout +seed=8",
       "+test=bist +seed=9",
       "+test=malformed +seed=10",

@@ -6,7 +6,8 @@ $(error make/lockstep.mk runs the bench with simulate_bench from tools/tools.mk)
 endif
 
 LOCKSTEP := $(BUILD)/lockstep
-LOCKSTEP_FILES := $(addprefix tests/lockstep/,$(shell cat tests/lockstep/files.f))
+# The stall-arm check rides along, since the sign-off's bench may not reach inside the design
+LOCKSTEP_FILES := $(addprefix tests/lockstep/,$(shell cat tests/lockstep/files.f)) tb/mdfe_stall_arms.sv
 # The bench's own runs, and the run that gives the stall and idle windows for power
 LOCKSTEP_RUNS := $(shell python3 -c "import json; print(' '.join(p.replace(' ', ':') for p in \
     json.load(open('design.json'))['bench']['plusargs']))") +test=pauses:+seed=12
@@ -43,6 +44,19 @@ lockstep-fails: $(RTL_FILES) $(LOCKSTEP_FILES) tests/lockstep/damage.patch
 	    && { echo "lockstep passed a damaged copy"; exit 1; } || true
 	grep -q 'LOCKSTEP MISMATCH u_power' $(LOCKSTEP)-damaged/runs/*.log || { echo "no mismatch at u_power"; exit 1; }
 	echo "lockstep bench failed the damaged copy, as it must"
+
+# A copy of the RTL with the stall taken out of four unit enables must stop on the stall-arm check
+.PHONY: stall-arms-fails
+stall-arms-fails: $(RTL_FILES) $(LOCKSTEP_FILES) tests/cases/stall_arms_damage.patch
+	rm -rf $(LOCKSTEP)-stall
+	mkdir -p $(LOCKSTEP)-stall/rtl
+	cp $(RTL_FILES) $(LOCKSTEP)-stall/rtl/
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(LOCKSTEP)-stall < tests/cases/stall_arms_damage.patch
+	$(MAKE) --no-print-directory lockstep RTL_FILES="$(addprefix $(LOCKSTEP)-stall/,$(RTL_FILES))" \
+	    LOCKSTEP=$(LOCKSTEP)-stall/runs LOCKSTEP_RUNS=+test=stalls:+seed=2 > $(LOCKSTEP)-stall/check.log 2>&1 \
+	    && { echo "stall-arm check passed a damaged copy"; exit 1; } || true
+	grep -q 'unit clock rose in a stall' $(LOCKSTEP)-stall/runs/*.log || { echo "no stall-arm error"; exit 1; }
+	echo "stall-arm check stopped the damaged copy, as it must"
 
 # The reference copy in tests/lockstep, generated from the release's tag
 .PHONY: lockstep-reference

@@ -40,7 +40,11 @@ prove = start=$$(date +%s); status=0; \
 mutant-proofs: $(MUTANT_PROOFS)/intake_empty_term/proved
 
 # The BIST proof behind the MBIST's unit gate gives no answer within its budget (run r13), so it stands apart
-# from CI as an open item
+# from CI as an open item. The reference clears access_q as soon as the reset falls, while the mutant's access_q
+# loads its 0 at the next unit clock edge, so the two differ for part of a cycle in every reset, behind a bist_en
+# that is already low. The search found no relation between the registers in 300 to 400 s, with the clock gates taken
+# as enables or with every register of the mutant kept by synthesis, and the tool refuses a reset pin held high
+# after the reset.
 .PHONY: mutant-proof-mbist mutant-proof-mbist-fails
 mutant-proof-mbist: $(MUTANT_PROOFS)/mbist_access_unreset/proved
 

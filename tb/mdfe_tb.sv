@@ -1,4 +1,4 @@
-// Self-checking testbench of mdfe; runs are selected with +test=NAME and +seed=N
+// Self-checking testbench of mdfe; runs are selected with +test=NAME (several joined by '+') and +seed=N
 module mdfe_tb;
   import mdfe_model_pkg::*;
 
@@ -22,6 +22,7 @@ module mdfe_tb;
   localparam int STYLE_UPPER = 4;
   localparam int STYLE_EXPONENT = 5;
   localparam int STYLE_DIVIDER = 6;
+  localparam int STYLE_SATURATE = 7;
 
   // sink modes
   localparam int SINK_READY = 0;
@@ -29,6 +30,7 @@ module mdfe_tb;
   localparam int SINK_SPANS = 2;
   localparam int SINK_LAST = 3;
   localparam int SINK_HOLD = 4;
+  localparam int SINK_ALTERNATE = 5;
 
   // register host behaviour at a register-domain reset
   localparam int HOST_RESET = 0;
@@ -369,6 +371,10 @@ module mdfe_tb;
       generate_divider_cube(item);
       return;
     end
+    if (style == STYLE_SATURATE) begin
+      generate_saturating_cube();
+      return;
+    end
     low_level = random_range(16, 200);
     for (int g = 0; g < ZONES; g++) begin
       center[g] = random_range(0, DOPPLERS - 1);
@@ -477,6 +483,24 @@ module mdfe_tb;
           set_cell_sum(DOPPLERS * r + d, (random_range(0, 1) == 1 ? 2 : -2) * int'(root));
         end
         if (left != 0) bench_fault($sformatf("zone %0d bin %0d is no sum of eight squares", z, d));
+      end
+    end
+  endfunction
+
+  // Every covariance cell at (-2048, -2048) on all channels, so that each entry reaches 255 * 32768
+  // before the last covariance cell of its row. That cell has channels 8 to 15 at zero, so an entry
+  // saturates only where both of its channels lie in 0 to 7, and a rotator one step off changes
+  // the entries that saturate.
+  function automatic void generate_saturating_cube();
+    for (int n = 0; n < CELLS; n++) begin
+      int r;
+      int d;
+      r = n / DOPPLERS;
+      d = n % DOPPLERS;
+      for (int c = 0; c < LANES; c++) begin
+        if (d % 8 != 0) model.set_channel(n, c, random_sample(2047), random_sample(2047));
+        else if (r % 16 == 15 && d == 120 && c >= 8) model.set_channel(n, c, 0, 0);
+        else model.set_channel(n, c, -2048, -2048);
       end
     end
   endfunction
@@ -669,6 +693,8 @@ module mdfe_tb;
       m_axis_tready <= 1'b1;
     end else if (sink_mode == SINK_HOLD) begin
       m_axis_tready <= 1'b0;
+    end else if (sink_mode == SINK_ALTERNATE) begin
+      m_axis_tready <= !m_axis_tready;
     end else if (sink_mode == SINK_LAST) begin
       if (!rst_n) sink_words = 0;
       else if (m_axis_tvalid && m_axis_tready) begin
@@ -1356,12 +1382,27 @@ module mdfe_tb;
 
   // Runs
 
+  // A run takes one test or several joined by '+', one after the other from a single power-up
   task automatic run_test();
     int failures;
+    string tests [$];
+    int first;
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == "+") begin
+        tests.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
     failures = mdfe_model_check_pkg::model_check();
     run_start();
     if (failures > 0) fail($sformatf("%0d reference model checks failed", failures));
-    case (test_name)
+    foreach (tests[k]) run_one(tests[k]);
+    run_end();
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "weights": test_weights();
@@ -1369,6 +1410,7 @@ module mdfe_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "reset_order": test_reset_order();
       "readout": test_readout();
       "bist": test_bist();
       "malformed": test_malformed();
@@ -1376,11 +1418,10 @@ module mdfe_tb;
       "pauses": test_pauses();
       "sweep": test_sweep();
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+        $display("BENCH FAIL unknown test %s", name);
         $fatal(1, "unknown test");
       end
     endcase
-    run_end();
   endtask
 
   // Sustained workload: two frames back to back, then random sink stalls
@@ -1418,6 +1459,22 @@ module mdfe_tb;
     sink_mode = SINK_LAST;
     command(4'b0110);
     wait_outputs_done();
+
+    // Covariance saturation in the last covariance cell of the first row, with ready falling in
+    // every other cycle around it. Each saturating add is then followed by the first cycle of a
+    // stall, in which the saturation flag alone opens the lane and covariance unit gates. The cube
+    // ends with the first row, which it completes.
+    sink_mode = SINK_READY;
+    driver_hold = 1'b0;
+    cube = push_cube_shaped(STYLE_SATURATE, 2 * DOPPLERS * 16, 2 * DOPPLERS * 16 - 1);
+    wait_item_beat(cube, 2 * (DOPPLERS * 15 + 120) - 24);
+    sink_mode = SINK_ALTERNATE;
+    wait_item_beat(cube, 2 * DOPPLERS * 16);
+    sink_mode = SINK_READY;
+    wait_outputs_done();
+    driver_hold = 1'b1;
+    command(4'b0010);
+    wait_outputs_done();
   endtask
 
   // Weight packets of every shape between cubes
@@ -1431,6 +1488,7 @@ module mdfe_tb;
     void'(push_weights_complete(500, 30));
     void'(push_weights(200, 8, 10, 9));
     void'(push_weights(300, 0, 4, 3));
+    void'(push_weights(310, 0, 1, 0));
     void'(push_weights(400, 5, 11, -1));
     void'(push_weights_complete(40, 1));
     void'(push_cube(STYLE_DOPPLER));
@@ -1866,6 +1924,192 @@ module mdfe_tb;
     bist_start = 1'b0;
     repeat (4) @(posedge clk);
     test_mode = 1'b0;
+  endtask
+
+  // Reset order, and resets that meet a register read, a status copy or a flag clear
+
+  // Both resets asserted, then both released, the second of each pair delay ns after the first and
+  // both within one reg_clk period
+  task automatic both_resets(input bit register_first, input real offset, input real delay);
+    @(posedge reg_clk);
+    #(offset);
+    if (register_first) reg_reset_assert();
+    else core_reset_assert();
+    #(delay);
+    if (register_first) core_reset_assert();
+    else reg_reset_assert();
+    #(200.0);
+    @(posedge reg_clk);
+    #(offset);
+    if (register_first) reg_reset_release();
+    else core_reset_release();
+    #(delay);
+    if (register_first) core_reset_release();
+    else reg_reset_release();
+  endtask
+
+  // Core reset long enough for the register port to see it, with a command written into it
+  task automatic dropped_command();
+    core_reset_assert();
+    repeat (10) @(posedge reg_clk);
+    command(4'b0010);
+    repeat (20) @(posedge reg_clk);
+    status_check("command written into a core reset", 32'h0000_0101, 32'h0000_0101);
+    core_reset_release();
+    repeat (CLEAR_CYCLES + 100) @(posedge clk);
+  endtask
+
+  task automatic stray_flag();
+    void'(push_stray(1));
+    wait_stream_idle();
+  endtask
+
+  // Configuration in the shadow that differs from the defaults
+  task automatic shadow_changed();
+    config_t cfg;
+    cfg = random_config();
+    cfg.beam_shift = 4'd11;
+    write_config(cfg);
+  endtask
+
+  task automatic shadow_defaults_check();
+    reg_read_check(ADDR_BEAM_SHIFT);
+    for (int z = 0; z < ZONES; z++) reg_read_check(ADDR_ZONE_WINDOW + 12'(4 * z));
+    reg_read_check(ADDR_GAIN_POWER);
+    reg_read_check(ADDR_GAIN_CENTROID);
+    reg_read_check(ADDR_GAIN_SPREAD);
+  endtask
+
+  // Register access whose request meets a register reset delay ns after it is driven
+  task automatic access_into_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input int host_mode, input real delay, output logic [31:0] read_data,
+                                   output bit aborted);
+    int cycles;
+    int requests_before;
+    requests_before = reg_request_count;
+    fork
+      reg_transfer(write, address, data, read_data, cycles, aborted, host_mode);
+      begin
+        wait (reg_request_count != requests_before);
+        #(delay);
+        reg_reset_assert();
+        #(160.0);
+        reg_reset_release();
+      end
+    join
+  endtask
+
+  task automatic test_reset_order();
+    logic [31:0] read_data;
+    logic [31:0] status;
+    bit aborted;
+    int cycles;
+    int requests_before;
+    fork watchdog(3.0e6); join_none
+
+    // power-up: reset values throughout
+    reg_read_check(ADDR_ID);
+    shadow_defaults_check();
+    status_idle_check("after power-up");
+
+    // a frame, core flags and command_dropped for the resets to keep or clear
+    dropped_command();
+    void'(push_weights_complete(0, WEIGHT_ROWS));
+    void'(push_cube(STYLE_DOPPLER));
+    wait_outputs_done();
+    stray_flag();
+    shadow_changed();
+    status_idle_check("before the resets");
+
+    // Register reset alone, at several phases of the status copy loop, into a configuration read
+    // that is held through it, before and after the port registers the request (reg_ack would come
+    // 38 ns after the request). The read is taken after the reset and sees the defaults, and the
+    // status keeps the core's frame count and flags but loses command_dropped.
+    for (int step = 0; step < 12; step++) begin
+      real delay;
+      delay = 3.0 + 10.0 * real'(step % 4);
+      repeat (step / 4) @(posedge reg_clk);
+      access_into_reset(1'b0, ADDR_BEAM_SHIFT, 32'd0, HOST_HOLD, delay, read_data, aborted);
+      if (aborted) fail("configuration read held through a register reset was dropped");
+      else if (read_data !== 32'd13)
+        fail($sformatf("configuration read held through a register reset returned %h, not the default", read_data));
+      access_into_reset(1'b0, ADDR_STATUS, 32'd0, HOST_HOLD, delay, status, aborted);
+      if (status[STATUS_COMMAND_DROPPED]) fail("command_dropped in a status read held through a register reset");
+      status_idle_check($sformatf("after register reset %0d", step));
+      shadow_defaults_check();
+      shadow_changed();
+    end
+
+    // A read that the host gives up at the reset, which the port must not acknowledge
+    access_into_reset(1'b0, ADDR_STATUS, 32'd0, HOST_RESET, 5.0, status, aborted);
+    if (!aborted) fail("read abandoned at a register reset was acknowledged");
+    status_idle_check("after a read abandoned at a register reset");
+
+    // Core reset alone, across the phases of the status copy loop, with a read crossing each
+    // assertion. Frame count, core flags and weights return to reset values; command_dropped stays.
+    for (int step = 0; step < 12; step++) begin
+      stray_flag();
+      @(posedge reg_clk);
+      #(2.0 + 9.1 * real'(step));
+      fork
+        reg_read_check(ADDR_BEAM_SHIFT);
+      join_none
+      core_reset_assert();
+      repeat (20) @(posedge reg_clk);
+      status_check("in a core reset", 32'h0000_7F01, 32'h0000_0001 | {sticky_expected[8], 8'd0});
+      core_reset_release();
+      repeat (CLEAR_CYCLES + 100) @(posedge clk);
+      status_idle_check($sformatf("after core reset %0d", step));
+    end
+
+    // Both resets within one reg_clk period, in both orders, once across a reg_clk edge and once
+    // nearly a period apart
+    for (int order = 0; order < 4; order++) begin
+      bit register_first;
+      register_first = order % 2 == 0;
+      if (order > 0) dropped_command();
+      stray_flag();
+      shadow_changed();
+      status_idle_check($sformatf("before both resets %0d", order));
+      if (order < 2) both_resets(register_first, 19.0, 2.0);
+      else both_resets(register_first, 1.5, 17.0);
+      repeat (CLEAR_CYCLES + 100) @(posedge clk);
+      status_idle_check($sformatf("after both resets, %s first, %0d ns apart", register_first ? "reg_rst_n" : "rst_n",
+                                  order < 2 ? 2 : 17));
+      shadow_defaults_check();
+    end
+
+    // A flag clear cut off by a register reset before the port registers it, and 5 ns after, before
+    // the crossing can start. The core never sees it, so stray_beat stays.
+    for (int step = 0; step < 2; step++) begin
+      stray_flag();
+      status_idle_check($sformatf("before the flag clear %0d", step));
+      access_into_reset(1'b1, ADDR_STATUS, 32'h0000_1000, HOST_RESET, step == 0 ? 5.0 : 24.0, read_data, aborted);
+      if (!aborted) fail("flag clear acknowledged across a register reset");
+      status_idle_check($sformatf("after flag clear %0d cut off by a register reset", step));
+    end
+
+    // A clear-flags command whose crossing meets a core reset is dropped and flagged, and the
+    // core reset clears the core flags itself
+    stray_flag();
+    status_idle_check("before the clear-flags command");
+    requests_before = reg_request_count;
+    fork
+      begin
+        reg_transfer(1'b1, ADDR_COMMAND, 32'h0000_0008, read_data, cycles, aborted, HOST_RESET);
+        if (aborted) fail("clear-flags command not acknowledged across a core reset");
+      end
+      begin
+        wait (reg_request_count != requests_before);
+        #(24.0);
+        core_reset_assert();
+        #(200.0);
+        core_reset_release();
+      end
+    join
+    sticky_expected[STATUS_COMMAND_DROPPED] = 1'b1;
+    repeat (CLEAR_CYCLES + 100) @(posedge clk);
+    status_idle_check("after a clear-flags command cut off by a core reset");
   endtask
 
   // Readouts queued during cubes, merged, and taken when idle
