@@ -114,3 +114,8 @@ eco-congestion: eco
 	    python3 -c 'import re, sys; c = [int(x) for x in re.findall(r"congestion:(\d+)", open(sys.argv[1]).read())]; \
 	        print(f"{sys.argv[2]}: {len(c)} gcell edges over capacity by {sum(c)} tracks, at most {max(c or [0])}")' \
 	        $(ECO)/reports/congestion_$$layout.rpt $$layout; done | tee $(ECO)/reports/congestion.txt
+
+# Committed copies of the ECO's views, in views/eco1
+.PHONY: eco-views-update
+eco-views-update: eco-views
+	$(ECO_MAKE) views-update
