@@ -383,6 +383,14 @@ reset can later be used alone, and the interface document (section "Where reques
 outcome. ``test_mode`` bypasses the synchronizers and must be low in functional mode, as must
 ``scan_en``.
 
+From release 1.2 the status copy of the register port is reset by a synchronizer on ``reg_clk``
+whose raw reset is the AND of both pins (specification, section "Reset scheme"), so ``rst_n`` also
+has a path into a ``reg_clk`` synchronizer. After either reset the core's bits of ``STATUS`` read
+zero until the first status copy, and a host waits 16 ``reg_clk`` cycles after ``core_reset``
+falls before it relies on them (interface document, section "Registers"). In test mode the
+AND of the two pins reaches the status copy's reset pins through the bypass, so the tester must
+not move both reset pins in one cycle.
+
 The sink rule
 -------------
 
@@ -426,6 +434,29 @@ A unit gate clocks only leaf gates and control registers whose own loads it cove
 fault on a unit gate's enable, or on one input of the OR that forms it, changes nothing that a
 pattern can observe. These faults, about 150, are redundant by design and belong in the ATPG run's
 list of untestable faults.
+
+Spare cells
+-----------
+
+Release 1.2 carries 122 clusters of spare cells for a later fix in the metal layers alone
+(floorplan and clocking, section "Spare cells"). Each cluster is named ``spare_N_*`` and holds
+``inv1``, ``inv2``, ``buf2``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``mux2`` and ``flop``
+(``sg13g2_dfrbpq_1``), whose inputs are tied low by ``tie0`` to ``tie2`` (nets ``spare_N_low0`` to
+``low2``). The flop's reset is tied high by ``tiehi`` (net ``spare_N_high``), and its clock is tied
+low, so a fix connects its clock to the nearest leaf of the right clock tree. The spare flops are in
+no scan chain. A fix takes a spare's input off its tie net, connects the spare's pins, and routes
+only the nets it touched. The gates are ``dont_touch``, so a fix clears that flag first.
+
+The table gives each cluster's centre as placed in run r14 and the distance from it of its farthest
+cell (``doc/spare_clusters.csv``, written by the ECO's placement step and copied by ``make
+eco-records``). Every register of the block lies within 142.7 um of a cluster centre. Clusters 0 to
+121 run row by row from the south-west corner, on a grid of 200 um, and clusters that fell on a
+macro stand on the nearest row, in the memory channels or beside them.
+
+.. csv-table:: Spare clusters of release 1.2
+   :file: spare_clusters.csv
+   :header-rows: 1
+   :widths: 15 20 20 15 20
 
 Hand-off views
 --------------

@@ -119,3 +119,9 @@ eco-congestion: eco
 .PHONY: eco-views-update
 eco-views-update: eco-views
 	$(ECO_MAKE) views-update
+
+# Committed records of the ECO: the picture, and the spare clusters as placed for the integration notes
+.PHONY: eco-records
+eco-records: eco-picture
+	cp $(ECO)/eco.png runs/eco.png
+	cp $(ECO)/reports/spare_clusters.csv doc/spare_clusters.csv
