@@ -13,3 +13,17 @@ mdfe,setup_slack_ns,0.575894
 mdfe,synth_cells,88491
 mdfe,timed_endpoints,80409
 mdfe,wire_length_um,7.24134e+06
+mdfe-eco1,bench_frame_cycles,74789
+mdfe-eco1,cell_area_um2,2.16583e+06
+mdfe-eco1,core_area_um2,4.94614e+06
+mdfe-eco1,die_area_um2,5.15405e+06
+mdfe-eco1,excepted_endpoints,4128
+mdfe-eco1,exceptions,19
+mdfe-eco1,hold_slack_ns,0.069174
+mdfe-eco1,max_delays_ns,67.8125
+mdfe-eco1,period_ns,7.8125
+mdfe-eco1,power_mw,108.003
+mdfe-eco1,setup_slack_ns,0.575936
+mdfe-eco1,synth_cells,88494
+mdfe-eco1,timed_endpoints,80420
+mdfe-eco1,wire_length_um,7.26125e+06
