@@ -152,9 +152,21 @@ Runs
      - 0 (router and deck)
      - 2.15
      - ``r13_clock_gating.rst``
+   * - r14
+     - 8ac9f52, df345ee
+     - Release 1.2: ECO on the routed r13 layout (status-copy reset synchronizer, 122 spare
+       clusters), incremental route, whole sign-off of the ECO's configuration
+     - +0.576 (sign-off)
+     - 0.000
+     - +0.069 (sign-off)
+     - none added (incremental route as on r13)
+     - 0 (router and deck)
+     - 2.17
+     - ``r14_eco1.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
 on the flow times the slow corner with 12% more wire capacitance and the fast one with 12% less, as
-the sign-off does. Overflow is that of the first global route, against the adjusted capacity.
+the sign-off does. Overflow is that of the first global route, against the adjusted capacity, except
+for r14, an ECO without a first global route.
 Cell area counts standard cells only; the macros add 1.80 mm2. DRC is the router's own count.
