@@ -459,7 +459,7 @@ one. The clusters stand on a square grid, and the farthest point from a grid of 
 from its nearest node, so a pitch of 200 um gives 141 um. The core (3,145 by 1,572 um) holds
 16 by 8 such nodes. A node that falls on a macro moves to the nearest row, which puts clusters into
 the memory channels on both sides, and a node within 60 um of another is dropped. That leaves 122
-clusters and 1,586 cells, 1.3% of the routed cells, in about 1% of the cell area. A register still
+clusters and 1,586 cells, 1.3% of the routed cells and 0.86% of the cell area. A register still
 farther than 150 um from every node would get a cluster of its own, and none does.
 
 The gates are ``dont_touch``, so that repair never takes them. The flip-flops are left free, since
