@@ -396,3 +396,8 @@ gating". The reason was the clock-tree power report of the 1.0 layout (run r13),
 went through the design review (rows P1 to P6). The function is that of release 1.0: the bench is
 unchanged and passes with the same frame cycles, and a lockstep bench compares every unit's outputs
 with the 1.0 RTL in every run.
+
+Release 1.2 leaves ``rtl/`` as it was in 1.1, so that make still rebuilds the 1.1 layout. Its one
+change, the status copy's reset of section "Reset scheme", is a patch in ``eco/`` that make applies to
+a copy of the RTL and carries into the routed layout of 1.1 as an engineering change order. The reason
+was the synthesis warning on that reset and the reset-structure check that confirms it.
