@@ -152,6 +152,11 @@ excerpts::
     figures: cells_added=1591 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=844
     SIGNOFF PASS mdfe-eco1: 31 passed; not applicable: levels, faults, record
 
+``make signoff SIGNOFF_ARGS=--release`` in one call from a clean clone of df345ee then rebuilt both
+layouts with the same DEF digests (start ``7a4d861f...``, ECO ``60d771bb...``) and ended ``SIGNOFF
+PASS mdfe: 31 passed`` and ``SIGNOFF PASS mdfe-eco1: 32 passed`` (record 16 of 16 each) in 74
+minutes 29 seconds on eight threads.
+
 The worst paths are those of r13, which the change does not touch. The clock-tree exceptions are the
 two new synchronizer stages and the 122 spare flops.
 
