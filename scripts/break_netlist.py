@@ -58,9 +58,10 @@ def main():
 
             # Different positions, so both chains also change length
             flops = (first[len(first) // 2], second[len(second) // 3])
-            nets = [design.instances[flop][1]["SCD"] for flop in flops]
-            text = reconnect(text, design, flops[0], "SCD", nets[1])
-            text = reconnect(text, design, flops[1], "SCD", nets[0])
+            inputs = [design.scan_input(flop) for flop in flops]
+            nets = [design.instances[instance][1][pin] for instance, pin in inputs]
+            text = reconnect(text, design, *inputs[0], nets[1])
+            text = reconnect(text, design, *inputs[1], nets[0])
             print(f"swapped the scan inputs of {flops[0]} (chain {options.swap_scan[0]}) "
                   f"and {flops[1]} (chain {options.swap_scan[1]})")
         else:

@@ -869,6 +869,8 @@ class Synchronizer:
         self.bypassed = 0
         self.bypass_drivers = set()
         self.bypass_cells = set()
+        self.clock_key = None
+        self.clear = None
 
     def raw_text(self):
         return " & ".join(sorted(self.raw))
@@ -904,7 +906,8 @@ def stage_raw_reset(design, instance):
 
 
 def find_synchronizers(design):
-    synchronizers = {}
+    """Stage pairs with a constant 1 into the first stage, then those cleared by one of them"""
+    candidates = []
     for second in design.registers:
         cell = design.cell_of(second)
         if cell.storage != "ff" or len(cell.data_pins) != 1:
@@ -924,7 +927,7 @@ def find_synchronizers(design):
         if first_cell.storage != "ff" or len(first_cell.data_pins) != 1:
             continue
         first_data = design.pin_bit(first, next(iter(first_cell.data_pins)))
-        if first_data is None or design.constant(first_data) != 1:
+        if first_data is None:
             continue
         raw = stage_raw_reset(design, first)
         if raw is None or stage_raw_reset(design, second) != raw:
@@ -932,22 +935,94 @@ def find_synchronizers(design):
         clock = clock_root(design, first)
         if clock is None or clock[0][0] == "none" or clock != clock_root(design, second):
             continue
+        candidates.append((first, second, first_data, raw, clock))
+
+    synchronizers = {}
+    refused = []
+
+    def add(first, second, raw, clock):
         clock_text = clock[0][1] if clock[0][0] == "port" else design.describe(clock[0], clock[1])
-        synchronizers[second] = Synchronizer(first, second, raw, clock_text, design.registers)
-    return synchronizers
+        synchronizer = Synchronizer(first, second, raw, clock_text, design.registers)
+        synchronizer.clock_key = clock
+        synchronizers[second] = synchronizer
+        return synchronizer
+
+    pending = []
+    for first, second, first_data, raw, clock in candidates:
+        if design.constant(first_data) == 1:
+            add(first, second, raw, clock)
+        else:
+            pending.append((first, second, first_data, raw, clock))
+
+    # A first stage may load another synchronizer's output instead of a 1, which clears this one
+    # synchronously two edges after that output falls. Both must run on the same clock root.
+    while True:
+        found = []
+        for first, second, first_data, raw, clock in pending:
+            source = clear_source(design, synchronizers, first_data)
+            if source is not None and source[0].clock_key == clock and source[0].second != second:
+                found.append((first, second, raw, clock, source))
+        if not found:
+            break
+        for first, second, raw, clock, source in found:
+            add(first, second, raw, clock).clear = source
+        pending = [candidate for candidate in pending if candidate[1] not in synchronizers]
+
+    for first, second, first_data, raw, clock in pending:
+        source = clear_source(design, synchronizers, first_data)
+        if source is not None:
+            clock_text = clock[0][1] if clock[0][0] == "port" else design.describe(clock[0], clock[1])
+            reason = f"{clear_text(design, source)} on clock {source[0].clock}, not {clock_text}"
+        else:
+            driver, root, inversions, _ = design.walk_buffers(first_data)
+            inverted = " through an odd number of inverters" if inversions % 2 else ""
+            reason = (f"{design.describe(driver, root)}{inverted}, neither a constant 1 nor a synchronizer's "
+                      "output through buffers")
+        refused.append(f"{first} and {second}: first stage loads {reason}")
+    return synchronizers, refused
+
+
+def clear_source(design, synchronizers, bit):
+    """Synchronizer whose output, or bypass, reaches a net through buffers alone, without inversion"""
+    driver, root, inversions, _ = design.walk_buffers(bit)
+    if driver[0] != "pin" or inversions % 2:
+        return None
+    if driver[1] in synchronizers:
+        leaves, cells, problem = design.cone(bit)
+        state = ("register", driver[1])
+        if problem or leaves != [state] or not design.only_buffers(cells):
+            return None
+        if any(level != assignment[state] for assignment, level in design.truth_table(bit, leaves)):
+            return None
+        return (synchronizers[driver[1]], None)
+    if design.cell_of(driver[1]).kind != "combinational":
+        return None
+    for synchronizer in synchronizers.values():
+        if is_bypass(design, synchronizer, root, 0):
+            return (synchronizer, driver[1])
+    return None
+
+
+def clear_text(design, source):
+    synchronizer, bypass = source
+    if bypass is None:
+        return f"{synchronizer.name} (second stage)"
+    return f"{synchronizer.name} (bypass {bypass}, {design.instances[bypass][0]})"
 
 
 def is_bypass(design, synchronizer, bit, active):
-    """The raw reset while test mode is high, else the second stage"""
+    """The raw reset while test mode is high, else the second stage. In test mode the bypass may also pass
+    other reset pins joined with the raw reset, asserted while any of them is low."""
     leaves, cells, problem = design.cone(bit)
     state = ("register", synchronizer.second)
     test = ("port", design.test_mode)
     expected = [state, test] + [("port", port) for port in synchronizer.raw]
-    if problem or sorted(leaves) != sorted(expected):
+    joined = [leaf for leaf in leaves if leaf not in expected and leaf[0] == "port" and leaf[1] in design.reset_ports]
+    if problem or sorted(leaves) != sorted(expected + joined):
         return False
     for assignment, level in design.truth_table(bit, leaves):
         if assignment[test]:
-            asserted = not all(assignment[("port", port)] for port in synchronizer.raw)
+            asserted = not all(assignment[leaf] for leaf in expected[2:] + joined)
         else:
             asserted = assignment[state] == 0
         if (level == active) != asserted:
@@ -1092,7 +1167,7 @@ def main():
         cells = read_liberty(arguments.liberty)
         netlist = Netlist(arguments.netlist, cells)
         design = Design(netlist, cells, reset_ports, arguments.test_mode)
-        synchronizers = find_synchronizers(design)
+        synchronizers, refused = find_synchronizers(design)
         find_bypasses(design, synchronizers)
         counts, without_reset, failures = check(design, synchronizers)
     except (CheckError, OSError, KeyError, IndexError, ValueError, RecursionError) as error:
@@ -1118,8 +1193,15 @@ def main():
         else:
             bypass = f"no bypass by {arguments.test_mode}"
         print(f"  {synchronizer.name}: raw reset {synchronizer.raw_text()}, clock {synchronizer.clock}, {bypass}")
+        if synchronizer.clear is not None:
+            print(f"    synchronizer with a synchronous clear from {clear_text(design, synchronizer.clear)}")
         print(f"    stages {synchronizer.first} and {synchronizer.second}")
         print(f"    reset pins {synchronizer.bypassed} behind the bypass, {synchronizer.direct} behind the second stage")
+
+    if refused:
+        print("Stage pairs not taken as synchronizers with a clear:")
+        for line in refused:
+            print(f"  {line}")
 
     passed = True
     if not synchronizers:

@@ -14,6 +14,7 @@ FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
 UNIT = re.compile(r"^(gen_[^./]*[./][^./]+|[^./]+)[./]")
 # Register kind that synthesis appends to a flop's name: DFF loads every cycle, DFFE holds through a mux in front of D
 KIND = re.compile(r"\$_(DFFE?)_([PN])([PN][01])?(P)?_$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 
 def plain(name):
@@ -69,8 +70,13 @@ def clock_source(design, net):
     return ("loop", net)
 
 
+def clock_tied(design, flop):
+    kind, name, _ = design.buffered(design.instances[flop][1].get("CLK"))
+    return kind in ("constant", "none") or (kind == "cell" and bool(TIE.match(design.instances[name][0])))
+
+
 def scan_reason(flop, clock, synchronizer, chain_clocks, spare):
-    if spare.search(plain(flop)):
+    if spare:
         return "spare flop, off the chains until a fix uses it"
     if synchronizer.search(plain(flop)):
         return "synchronizer stage kept off the chains"
@@ -81,7 +87,7 @@ def scan_reason(flop, clock, synchronizer, chain_clocks, spare):
 
 def gate_reason(flop, clock, synchronizer, gated_clocks, spare):
     name = plain(flop)
-    if spare.search(name):
+    if spare:
         return "spare flop, clock tied low until a fix uses it"
     if clock[0] != "port":
         return None
@@ -138,9 +144,18 @@ def main():
                 problems.append(f"chains: {problem}")
         for chain in chains:
             for flop in chain["members"]:
-                enable = design.source(design.instances[flop][1].get("SCE", ""))
-                if enable[:2] == ("port", scan_enable) and enable[2] % 2 == 0:
+                if netlist.SCAN_FLOP.match(design.instances[flop][0]):
+                    enable = design.source(design.instances[flop][1].get("SCE", ""))
+                    if enable[:2] == ("port", scan_enable) and enable[2] % 2 == 0:
+                        on_chain.add(flop)
+                    continue
+                mux, _ = design.scan_mux(flop)
+                if mux and design.buffered(design.instances[mux][1].get("S"))[:2] == ("port", scan_enable):
                     on_chain.add(flop)
+
+    # A spare flop is unused while its clock stays tied
+    spares = {flop for flop in flops if spare.search(plain(flop))}
+    unused = {flop for flop in spares if clock_tied(design, flop)}
 
     # Clock of every flop
     clocks = {flop: clock_source(design, design.instances[flop][1].get("CLK", "")) for flop in flops}
@@ -166,9 +181,13 @@ def main():
             for row in counts:
                 row[1] += 1
         else:
-            reason = scan_reason(flop, clock, synchronizer, chain_clocks, spare)
+            reason = scan_reason(flop, clock, synchronizer, chain_clocks, flop in unused)
             cell, pins = design.instances[flop]
-            if reason is None and not netlist.SCAN_FLOP.match(cell):
+            if reason is None and flop in spares:
+                mux, why = design.scan_mux(flop)
+                why = why or f"behind scan mux {mux} but on no chain"
+                reason = f"unexplained (spare {cell} in use, {why})"
+            elif reason is None and not netlist.SCAN_FLOP.match(cell):
                 reason = f"unexplained (a {cell}, with no scan input)"
             elif reason is None:
                 enable = design.source(pins.get("SCE", ""))
@@ -181,7 +200,7 @@ def main():
             for row in counts:
                 row[2] += 1
         else:
-            reason = gate_reason(flop, clock, synchronizer, gated_clocks, spare)
+            reason = gate_reason(flop, clock, synchronizer, gated_clocks, flop in unused)
             if reason is None:
                 reason = f"unexplained (clock from {clock[0]} {plain(clock[1])})"
                 problems.append(f"{plain(flop)}: not behind a clock gate, {reason}")
@@ -208,7 +227,8 @@ def main():
 
     lines = [f"Flop coverage of {options.netlist}: {len(flops)} flops, {len(latches)} lockup latches, "
              f"{len(gates)} clock gates, {chain_count} scan chains",
-             "On a chain: reached from a scan_in port along the scan data pins (SCD), with SCE on the scan_en tree.",
+             "On a chain: reached from a scan_in port along the scan data pins (SCD), with SCE on the scan_en tree,",
+             "or for a plain flop along A1 of a mux2 on its D, with S on the scan_en tree.",
              "Behind a gate: the clock pin traces back through buffers and inverters to a clock gate's GCLK.",
              "",
              f"{'unit':<22} {'flops':>7} {'on chain':>9} {'%':>6} {'gated':>7} {'%':>6}"]
@@ -220,6 +240,9 @@ def main():
                      f"{percent(gated, count):>6}")
     lines.append(f"{'all':<22} {total[0]:>7} {total[1]:>9} {percent(total[1], total[0]):>6} {total[2]:>7} "
                  f"{percent(total[2], total[0]):>6}")
+
+    used = sorted(plain(flop) for flop in spares - unused)
+    lines.append(f"Spare flops in use: {len(used)} of {len(spares)}" + (f" ({', '.join(used)})" if used else ""))
 
     lines.append("")
     lines.append(f"{'clock':<22} {'flops':>7} {'on chain':>9} {'%':>6} {'gated':>7} {'%':>6}")

@@ -7,6 +7,9 @@ import sys
 
 # cell roles on a scan path
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq_\d+$")
+SCAN_MUX = re.compile(r"sg13g2_mux2_\d+$")
+SCAN_ENABLE = "scan_en"
 LOCKUP_LATCH = re.compile(r"sg13g2_(dllrq|dllr|dlhq|dlhrq|dlhr)_\d+$")
 BUFFER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_1)$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
@@ -235,6 +238,7 @@ class Design:
                     self.claim(net, ("cell", instance, pin))
         for left, right in aliases:
             self.claim(left, ("alias", right, None))
+        self.muxes = {}
 
     def claim(self, net, source):
         if "'" in net:
@@ -242,6 +246,54 @@ class Design:
         if net in self.driver:
             raise NetlistError(f"net {net} has two drivers: {self.driver[net][1]} and {source[1]}")
         self.driver[net] = source
+
+    def buffered(self, net):
+        """Driver of a net through buffers only: (kind, name, pin), kind 'none' where nothing drives it"""
+        for _ in range(1024):
+            if net is None or "'" in net:
+                return ("constant", net, None)
+            if net not in self.driver:
+                return ("none", net, None)
+            kind, name, pin = self.driver[net]
+            if kind == "alias":
+                net = name
+                continue
+            if kind == "cell" and BUFFER.match(self.instances[name][0]):
+                net = self.instances[name][1].get("A")
+                continue
+            return (kind, name, pin)
+        return ("loop", net, None)
+
+    def scan_mux(self, flop):
+        """Scan mux of a plain flop and None, or None and the reason it has none
+
+        A spare flop made a scan cell in metal has a mux2 on D, through buffers, with S on port scan_en
+        through buffers. A1 is then its scan input and A0 its functional data."""
+        if flop not in self.muxes:
+            cell, pins = self.instances[flop]
+            kind, name, pin = self.buffered(pins.get("D"))
+            if not PLAIN_FLOP.match(cell):
+                found = (None, f"a {cell}")
+            elif kind != "cell" or pin != "X" or not SCAN_MUX.match(self.instances[name][0]):
+                what = f"{name} (pin {pin})" if kind == "cell" else f"{kind} {name}"
+                found = (None, f"D from {what}, not from a mux2 through buffers")
+            else:
+                select = self.buffered(self.instances[name][1].get("S"))
+                if select[:2] != ("port", SCAN_ENABLE):
+                    what = f"{select[1]} (pin {select[2]})" if select[0] == "cell" else f"{select[0]} {select[1]}"
+                    found = (None, f"scan mux {name} selected by {what}, not by port {SCAN_ENABLE} through buffers")
+                else:
+                    found = (name, None)
+            self.muxes[flop] = found
+        return self.muxes[flop]
+
+    def scan_input(self, flop):
+        """Instance and pin that take a chain member's scan data"""
+        cell, pins = self.instances[flop]
+        if SCAN_FLOP.match(cell):
+            return flop, "SCD"
+        mux, _ = self.scan_mux(flop)
+        return mux, "A1"
 
     def source(self, net):
         """Walk back from a net through buffers and inverters: (kind, name, inversions)"""
@@ -264,6 +316,11 @@ class Design:
                 inversions += 1
                 net = pins["A"]
             elif SCAN_FLOP.match(cell) and pin == "Q":
+                return ("flop", name, inversions)
+            elif PLAIN_FLOP.match(cell) and pin == "Q":
+                mux, reason = self.scan_mux(name)
+                if mux is None:
+                    return (f"cell {cell}", f"{name} (pin Q; {reason})", inversions)
                 return ("flop", name, inversions)
             elif LOCKUP_LATCH.match(cell) and pin == "Q":
                 return ("latch", name, inversions)
@@ -299,12 +356,16 @@ def load(netlist, top, models):
 def trace(design, chain_count):
     """Problems, chains and flop counts of a walk along every chain from its scan input"""
     problems = []
-    flops = sorted(name for name, (cell, pins) in design.instances.items() if SCAN_FLOP.match(cell))
+    flops = sorted(name for name, (cell, pins) in design.instances.items()
+                   if SCAN_FLOP.match(cell) or (PLAIN_FLOP.match(cell) and design.scan_mux(name)[0]))
     latches = set()
 
     # predecessor of every scan flop, lockup latch and scan output
     predecessor = {}
-    pending = [(("flop", flop), design.instances[flop][1].get("SCD")) for flop in flops]
+    pending = []
+    for flop in flops:
+        instance, pin = design.scan_input(flop)
+        pending.append((("flop", flop), design.instances[instance][1].get(pin)))
     pending += [(("out", index), f"scan_out[{index}]") for index in range(chain_count)]
     while pending:
         element, net = pending.pop()
@@ -346,6 +407,7 @@ def trace(design, chain_count):
         parity = 0
         clocks = []
         members = []
+        muxed = []
         after_latch = False
         while True:
             if element not in successor:
@@ -368,6 +430,8 @@ def trace(design, chain_count):
                 continue
             length += 1
             members.append(element[1])
+            if not SCAN_FLOP.match(design.instances[element[1]][0]):
+                muxed.append(element[1])
             clock = design.clock(design.instances[element[1]][1].get("CLK", ""))
             if clock is None:
                 problems.append(f"chain {index}: no clock port behind {element[1]}")
@@ -378,7 +442,7 @@ def trace(design, chain_count):
                 clocks.append(clock)
             after_latch = False
         chains.append({"index": index, "length": length, "latches": latch_count, "parity": parity,
-                       "clocks": clocks, "members": members})
+                       "clocks": clocks, "members": members, "muxed": muxed})
 
     orphans = [flop for flop in flops if ("flop", flop) not in owner]
     if orphans:
@@ -397,7 +461,7 @@ def write_header(path, chains, source):
         handle.write(f"localparam bit [CHAIN_COUNT-1:0] CHAIN_INVERTED = {len(chains)}'b{inverted};\n")
 
 
-def write_report(path, chains, flop_count, traced_count, problems):
+def write_report(path, design, chains, flop_count, traced_count, problems):
     with open(path, "w") as handle:
         handle.write(f"{'chain':>5} {'length':>7} {'latches':>7} {'inverted':>8}  clock\n")
         for chain in chains:
@@ -406,6 +470,10 @@ def write_report(path, chains, flop_count, traced_count, problems):
                          f"{chain['parity']:>8}  {clocks}\n")
         handle.write(f"scan flops traced: {traced_count}\n")
         handle.write(f"scan flops in the netlist: {flop_count}\n")
+        muxed = [(chain["index"], flop) for chain in chains for flop in chain["muxed"]]
+        handle.write(f"plain flops behind a scan mux: {len(muxed)}\n")
+        for index, flop in muxed:
+            handle.write(f"  {flop} in chain {index}, scan mux {design.scan_mux(flop)[0]}\n")
         for problem in problems:
             handle.write(f"FAIL {problem}\n")
         handle.write("FAIL\n" if problems else "PASS\n")
@@ -438,7 +506,7 @@ def main():
     if traced_count != flop_count:
         problems.append(f"{traced_count} scan flops traced, {flop_count} in the netlist")
 
-    write_report(options.report, chains, flop_count, traced_count, problems)
+    write_report(options.report, design, chains, flop_count, traced_count, problems)
     with open(options.report) as handle:
         sys.stdout.write(handle.read())
     if problems:
