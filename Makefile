@@ -198,7 +198,7 @@ SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
 ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
-    eco eco-checks
+    eco eco-checks eco2 eco2-checks eco2-reads eco2-reads-fails
 
 .PHONY: check-tools
 check-tools:
@@ -211,24 +211,29 @@ ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-c
 .PHONY: ci-routed
 ci-routed: $(ROUTED_CHECKS) $(addsuffix -fails,$(ROUTED_CHECKS))
 
-ci-function: eco-src
+ci-function: eco-src eco2-src
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-function-eco1
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-function-eco2
 
 ci-early: $(BUILD)/7_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
 
-# Whole sign-off of release 1.1's routed block and of the change order's, after the project's own checks of both;
-# SIGNOFF_ARGS=--record writes runs/signoff.csv
+# Whole sign-off of the routed blocks of releases 1.1, 1.2 and 1.3, after the project's own checks of all three;
+# SIGNOFF_ARGS=--record writes runs/signoff.csv. The three runs go one after the other, since the DRC of one run
+# alone peaks at about half of the machine's memory.
 ECO_SIGNOFF_CONFIG := signoff/mdfe-eco1.toml
+ECO2_SIGNOFF_CONFIG := signoff/mdfe-eco2.toml
 .PHONY: signoff
-signoff: gds check-floorplan ci-routed views eco-gds eco-views eco-checks
+signoff: gds check-floorplan ci-routed views eco-gds eco-views eco-checks eco2-gds eco2-views eco2-checks eco2-reads \
+    eco2-reads-fails
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out build/signoff/mdfe $(SIGNOFF_ARGS)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-eco1 $(SIGNOFF_ARGS)
+	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-eco2 $(SIGNOFF_ARGS)
 
 # Equivalence, gate-level simulation and port clock reports, after the paths above
 include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk \
     make/lockstep.mk
 ifeq ($(FINAL_FROM),)
-include make/eco.mk make/reset_structure.mk
+include make/eco.mk make/eco2.mk make/reset_structure.mk
 endif

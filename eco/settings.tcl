@@ -25,3 +25,10 @@ set spare_tie_fanout 7
 
 # Fill cells that the new cells displace are named so
 set eco_fill_prefix ECO1_FILL_
+
+# Change 2 of release 1.3: the only layers that its new wires may take, and the routing grid's adjustments
+# for them. Every other net is held as it is, so the layers above the highest one here keep their masks.
+set eco2_bottom_layer Metal1
+set eco2_top_layer Metal3
+# Highest layer of the wiring that extended nets keep, which the router must be allowed to read
+set eco2_kept_top_layer Metal5

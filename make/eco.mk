@@ -5,7 +5,7 @@
 # come from a second make of this Makefile with its build folder set to the ECO's.
 
 ECO := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/eco1_status_reset.patch
 ECO_SRC := $(ECO)/src
 ECO_FILELIST := $(ECO_SRC)/files.f
 ECO_NETLIST := $(ECO)/synth/$(DESIGN).v
