@@ -15,6 +15,13 @@ the specification, the interface document and the patch. It worked each reset al
 moving in one ``reg_clk`` cycle in both orders, a reset during a read, a status copy and a flag
 clear, power-up, and scan with ``test_mode``, cycle by cycle in both the 1.1 and the patched
 register file. The patch itself changed no read in any of these cases. E1 to E4 were already in 1.1.
+Rows V1 to V7 come from the review of change 2 of release 1.3 (the status reads after a reset), given
+the requirements, the specification, the interface document and the patch. It worked the same cases
+through the fixed register file, with a read during the first copy, a flag clear and the memory
+clear, and scan with ``test_mode``, and ran the ``reset_reads`` run, two copies of the RTL that
+resolve the core reset in opposite orders, and harnesses of the register file alone with random
+resets, a stopped ``clk`` and ``test_mode`` high. It found no wrong read in functional mode with
+``clk`` running.
 
 Runs named in the last column, such as ``stalls``, are runs of the top-level testbench.
 
@@ -238,26 +245,30 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
        is still at its reset value. The next read shows the core's sticky flags and frame count
        again, so a host that reads and clears the flags at once misses them.
      - Serious
-     - The interface document now states that these bits read zero until the first copy after the
-       resets, and that a host waits 16 ``reg_clk`` cycles after ``core_reset`` falls. A read that
-       waits for the first copy needs a new register and read hold, left for a later change, which
-       the spare cells allow as a metal-only fix.
-     - ``reset_order`` run (reads after each reset)
+     - Release 1.2 stated the zero bits in the interface document, with a wait of 16 ``reg_clk``
+       cycles after ``core_reset`` falls. Release 1.3 adds a valid flag to the status copy, set by
+       the first copy after the copy's reset, and holds a ``STATUS`` read while ``core_reset`` is 0
+       and the flag is clear (specification, section "Register port"). The wait is removed.
+     - ``reset_reads`` run of release 1.3
    * - E2
      - ``weights_invalid`` resets to 1 in the core but to 0 in the status copy, so for one or two
        ``reg_clk`` cycles after ``core_reset`` falls a read shows ``core_reset`` and
        ``weights_invalid`` both 0 while the core clears its memories.
      - Serious
-     - As E1: stated in the interface document, with the same wait. The RTL fix (the copy's bit
-       reset to 1, and the read hold of E1) is left for a later change.
-     - ``reset_order`` run
+     - Release 1.3 resets the copy's ``weights_invalid`` bit to 1, the core's own reset value, so a
+       read of the cleared copy shows it set. After ``core_reset`` falls, the read hold of E1 keeps
+       every read waiting until the first copy taken after the core reset.
+     - ``reset_reads`` run of release 1.3
    * - E3
      - ``rst_n`` clears the status copy during a ``reg_clk`` cycle in which ``rdata_q`` captures a
        ``STATUS`` read, so that read can return a mix of the old and the reset state.
      - Minor
-     - Stated in the interface document (section "Where requests meet"). A fix resets the copy from
-       the register domain alone and clears it synchronously while ``core_reset_q`` is set.
-     - None; the case needs a netlist simulation with delays
+     - Release 1.3 resets the copy asynchronously from ``reg_rst_n`` alone, which also resets
+       ``rdata_q``, and clears it on the core reset through the data input of its synchronizer, by a
+       register on ``reg_clk``. A read is held while ``core_reset`` is set and the copy is not yet
+       cleared, so no read returns a mix (specification, section "Reset scheme").
+     - ``reset_reads`` run of release 1.3; both orders in which the core reset can be resolved were
+       worked in the review with skewed copies of the RTL (row V2)
    * - E4
      - ``reg_rst_n`` that falls within one ``clk`` cycle of the core taking a command lets the core
        carry out the command, while the port drops it without ``command_dropped``.
@@ -279,6 +290,59 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
        in 1.1, so the rule that no logic drives a reset pin holds only in functional mode.
      - Note
      - The specification states the rule for ``test_mode`` low and asks a tester not to move both
-       reset pins in one cycle.
+       reset pins in one cycle. From release 1.3 the status synchronizer's raw reset is ``reg_rst_n``
+       alone, and its bypass still passes both pins, so the request stands for test mode only.
      - Reset-structure check (``make reset-structure``), which follows the bypass as the
        synchronizer's output
+   * - V1
+     - With ``clk`` stopped, a ``STATUS`` read after ``reg_rst_n``, or after ``rst_n`` rises, is
+       never acknowledged, since no status copy can arrive. Release 1.2 returned zeros.
+     - Minor
+     - The interface document and the integration notes now require ``clk`` to run whenever the host
+       may read ``STATUS`` after a reset, and give the wait. A metal-only change cannot add a timeout.
+     - None in the project's runs; the review's harness with a stopped ``clk``
+   * - V2
+     - Where the status synchronizer's first stage resolves the falling core reset one edge before
+       ``core_reset_q`` does, a read captured at the second edge shows the last copy with
+       ``core_reset`` 0. That is the state before the reset and legal, but the specification gave the
+       wait as one or two cycles and the ``reset_reads`` run rejected the read.
+     - Minor
+     - The specification gives zero, one or two cycles and explains the case, and ``reset_reads``
+       accepts the state before the reset up to the second edge after the fall.
+     - ``reset_reads`` run; the review's copy of the RTL with ``core_reset_q`` sampling late
+   * - V3
+     - The hold paths from the status synchronizer's output through the reset-to-output arcs of the
+       copy, the suppression and the valid flag, to ``rdata_q`` and ``reg_ack_q``, are not timed,
+       since the timer leaves preset and clear arcs out. A hold miss there would mix a read again.
+     - Note
+     - None in this release. The margin is a clock-to-output and a reset-to-output delay against the
+       skew of one clock gate. Listed as open.
+     - None
+   * - V4
+     - With ``test_mode`` high, a reset pin that moves while a ``STATUS`` read is pending clears the
+       copy and the valid flag between clock edges, so the acknowledge and the read data can resolve
+       apart.
+     - Minor
+     - The interface document and the specification tell the tester not to move a reset pin while a
+       ``STATUS`` read is pending in test mode.
+     - None; a simulation without delays cannot show it
+   * - V5
+     - The integration notes still described release 1.2: zero bits and a host wait after resets,
+       no wait of ``STATUS`` reads in the register port's timing, and spare flops in no scan chain.
+     - Minor
+     - The integration notes and the floorplan and clocking document are brought up to 1.3.
+     - None; documents
+   * - V6
+     - A host that causes a core reset and then reads ``STATUS`` until ``core_reset`` is 0 can stop
+       on a read that its request met before the register domain saw the reset, which shows the
+       state before it.
+     - Note
+     - The interface document tells such a host to read until ``core_reset`` is 1 first.
+     - None
+   * - V7
+     - The first status copy after a core reset is usually lost at the edge that releases the copy's
+       reset, while its acknowledge is sent, so the first copy that counts comes one round trip later.
+     - Note
+     - The specification says so. The wait stays within the interface document's bound of 20 cycles
+       (longest seen 8 in ``reset_reads``, 11 in the review's harness).
+     - ``reset_reads`` run (wait bound)

@@ -383,13 +383,13 @@ reset can later be used alone, and the interface document (section "Where reques
 outcome. ``test_mode`` bypasses the synchronizers and must be low in functional mode, as must
 ``scan_en``.
 
-From release 1.2 the status copy of the register port is reset by a synchronizer on ``reg_clk``
-whose raw reset is the AND of both pins (specification, section "Reset scheme"), so ``rst_n`` also
-has a path into a ``reg_clk`` synchronizer. After either reset the core's bits of ``STATUS`` read
-zero until the first status copy, and a host waits 16 ``reg_clk`` cycles after ``core_reset``
-falls before it relies on them (interface document, section "Registers"). In test mode the
-AND of the two pins reaches the status copy's reset pins through the bypass, so the tester must
-not move both reset pins in one cycle.
+From release 1.3 the status copy of the register port is reset by a synchronizer on ``reg_clk``
+whose raw reset is ``reg_rst_n`` and whose first stage takes the register domain's view of
+``rst_n`` (specification, section "Reset scheme"), so ``rst_n`` also reaches a ``reg_clk``
+synchronizer. A ``STATUS`` read after either reset waits, for at most 20 ``reg_clk`` cycles once
+``clk`` runs, until it can show the core's state, and needs no wait by the host (interface document,
+section "Registers"). In test mode the AND of the two pins reaches the status copy's reset pins
+through the bypass, so the tester must not move both reset pins in one cycle.
 
 The sink rule
 -------------
@@ -406,7 +406,10 @@ Register port
 
 The host raises ``reg_req`` with the address, direction and data, and holds them until ``reg_ack``
 is high for one cycle. An access normally takes three ``reg_clk`` cycles, and a configuration write
-that meets an apply crossing to the core waits up to 8 more. Configuration is written to shadow
+that meets an apply crossing to the core waits up to 8 more. From release 1.3 a ``STATUS`` read
+after a reset waits for the first status copy, up to 20 ``reg_clk`` cycles once both resets are
+high, and for as long as ``clk`` is stopped, so a bus timeout must allow for that and ``clk`` must run
+whenever the host may read ``STATUS`` after a reset. Configuration is written to shadow
 registers and reaches the core only through the apply command, at the next frame start. The protocol,
 the register map and the commands are specified in the interface document (sections "Register port",
 "Registers" and "Commands").
@@ -443,8 +446,8 @@ Release 1.2 carries 122 clusters of spare cells for a later fix in the metal lay
 ``inv1``, ``inv2``, ``buf2``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``mux2`` and ``flop``
 (``sg13g2_dfrbpq_1``), whose inputs are tied low by ``tie0`` to ``tie2`` (nets ``spare_N_low0`` to
 ``low2``). The flop's reset is tied high by ``tiehi`` (net ``spare_N_high``), and its clock is tied
-low, so a fix connects its clock to the nearest leaf of the right clock tree. The spare flops are in
-no scan chain. A fix takes a spare's input off its tie net, connects the spare's pins, and routes
+low, so a fix connects its clock to the nearest leaf of the right clock tree. An unused spare flop is
+in no scan chain. A fix takes a spare's input off its tie net, connects the spare's pins, and routes
 only the nets it touched. The gates are ``dont_touch``, so a fix clears that flag first.
 
 The table gives each cluster's centre as placed in run r14 and the distance from it of its farthest
@@ -452,6 +455,17 @@ cell (``doc/spare_clusters.csv``, written by the ECO's placement step and copied
 eco-records``). Every register of the block lies within 142.7 um of a cluster centre. Clusters 0 to
 121 run row by row from the south-west corner, on a grid of 200 um, and clusters that fell on a
 macro stand on the nearest row, in the memory channels or beside them.
+
+Release 1.3 uses eight cells of cluster 48 for its fix, all in the metal layers (table below,
+``doc/spares_used.csv``, written by the change's mapping step and copied by ``make eco2-records``).
+Cluster 48 keeps its ``buf_2`` and its tie cells, and the other 121 clusters are untouched, which
+leaves 1,578 spare cells. The used flop, ``spare_48_flop``, is now the status copy's valid flag. It is
+a scan cell through ``spare_48_mux2`` on ``scan_en`` and sits in chain 15, which is one flop longer
+(271 flops), between ``u_regs.gen_zone[3].start_q[0]`` and ``u_regs.gen_zone[3].end_q[2]``.
+
+.. csv-table:: Spare cells used by release 1.3
+   :file: spares_used.csv
+   :header-rows: 1
 
 .. csv-table:: Spare clusters of release 1.2
    :file: spare_clusters.csv

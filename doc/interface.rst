@@ -335,6 +335,13 @@ crosses to the core and completes when the core has taken it, in at most 8 ``reg
 write to a configuration register while an apply is crossing to the core waits until the crossing
 ends, which adds at most 8 ``reg_clk`` cycles. Unmapped addresses read as zero and ignore writes, and are acknowledged normally.
 
+A ``STATUS`` read after a reset may wait for the first status copy (section "Registers"). It
+completes at most 20 ``reg_clk`` cycles after both reset pins are high and ``core_reset`` has
+fallen, provided that ``clk`` runs, since the copy comes from the core. With ``clk`` stopped it
+waits until ``clk`` runs again, so ``clk`` must run whenever the host may read ``STATUS`` after a
+reset. A read in the cycles just after ``rst_n`` falls can also wait, for up to two cycles, while the
+copy is cleared. Writes to ``STATUS`` never wait for the copy.
+
 Registers
 ---------
 
@@ -447,11 +454,16 @@ recurred after the write. Sticky bits are cleared by writing 1 to
 them in ``STATUS`` or by the clear-flags command, and by the reset of the domain that holds them
 (bit 8 in the register domain, bits 9 to 14 in the core domain).
 
-Either reset also clears the register domain's copy of the core's bits, and the first copy after
-the resets arrives up to four ``reg_clk`` edges after the register domain has left reset and
-``core_reset`` has fallen. Until then bits 2 to 6, 9 to 14 and 31:16 read as zero, even where the
-core holds a sticky flag or ``weights_invalid``. A host that needs the core's state after a reset
-reads ``STATUS`` until ``core_reset`` is 0, waits 16 ``reg_clk`` cycles and reads it again.
+Either reset also clears the register domain's copy of the core's bits, but a read never shows the
+cleared copy as the core's state. While ``core_reset`` is 0, a read waits until the first copy after
+the reset has arrived. While ``core_reset`` is 1, a read returns the core's reset values:
+``weights_invalid`` is 1, and bits 2 to 5, 9 to 14 and 31:16 are zero. Every read therefore shows
+either the core's state as copied after the last reset of either domain, or the reset values with
+``core_reset`` set. After ``reg_rst_n`` alone, for example, the first read already shows the sticky
+flags and frame count that the core kept. A host that needs the core's state after a reset reads
+``STATUS`` until ``core_reset`` is 0, and that read shows it. A host that has just caused a core
+reset first reads until ``core_reset`` is 1, because a read that its request met before the register
+domain saw the reset still shows the state before it.
 
 Commands
 --------
@@ -509,12 +521,14 @@ Where requests meet
      - The register domain returns to reset state and the shadow is loaded with its defaults in the
        first ``reg_clk`` cycle after the reset ends. The core keeps running with its working set.
        A command crossing at the reset is either carried out by the core or dropped, and the port
-       does not say which. A request held during the reset is taken after it.
+       does not say which. A request held during the reset is taken after it, and a ``STATUS``
+       read then waits for the first status copy (section "Register port").
    * - Both resets
      - Everything returns to reset state, as for each reset alone.
    * - ``STATUS`` read against ``rst_n``
-     - A read that is captured in the ``reg_clk`` cycle in which ``rst_n`` falls can return a mix
-       of the state before the reset and the reset state. The next read is correct.
+     - A read is never a mix of the state before the reset and the reset state. A read captured
+       before ``core_reset`` is set shows the state before the reset, with ``core_reset`` 0. A later
+       read waits until the copy is cleared and then shows the reset values, with ``core_reset`` 1.
 
 Resets
 ------
@@ -536,7 +550,9 @@ and ``bist_done`` is then high for one cycle at its end. While ``bist_start`` st
 new run needs ``bist_start`` low and then high again.
 
 With ``test_mode`` high and ``scan_en`` low the block works as in functional mode, except that the
-resets act without their synchronizers and no BIST request is taken.
+resets act without their synchronizers and no BIST request is taken. The status copy is then reset
+by either reset pin directly, and a tester must not move the two pins in one cycle, nor move either
+while a ``STATUS`` read is pending, because the pin then clears the copy between clock edges.
 
 The sink rule
 -------------

@@ -328,6 +328,79 @@ order puts 128 cells between two updates of one bin. The memories are undefined 
 every core reset and after BIST the intake writes zeros to every weight, covariance and history
 word. Profiles need no clear, since the first range bin of each window writes its bins.
 
+Register port
+-------------
+
+The register port in ``mdfe_regs`` runs on ``reg_clk``. It keeps the shadow configuration, sends
+commands and flag clears to the core through a request/acknowledge handshake, and shows the core's
+state through a copy held in the register domain. The register map and the access protocol are in
+the interface document.
+
+Status copy
+~~~~~~~~~~~
+
+The core's live levels, sticky flags and frame count reach the register domain through a second
+handshake, which runs without pause while both domains are out of reset. While the synchronized
+acknowledge is low, the core loads a sample of its state (``status_data_q``) and raises
+``status_req_q`` in the same cycle. When the synchronized request arrives, the register domain loads
+the sample into ``status_copy_q`` through the copy's clock gate and raises ``status_ack_q``, unless
+it sees the core in reset (``core_reset_q``). The core then drops the request, the register domain
+drops the acknowledge, and the loop starts again with a new sample. The sample stays put while the
+request is up, so the copy is always loaded whole, and it is renewed every few ``reg_clk`` cycles.
+
+A sticky flag that the host clears may still be set in a sample that was taken before the clear
+reached the core. The flag suppression (``suppress_q``) therefore masks the cleared flags in the read
+value until the second copy after the clear.
+
+Valid flag and read hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy, its valid flag ``status_valid_q`` and the flag suppression share one reset,
+``status_copy_rst_n`` (section "Reset scheme"). The valid flag is clocked with the copy and is set by
+the first copy after that reset. A ``STATUS`` read that finds no copy it may show is held in
+``access_hold``, as a configuration write is held during an apply, and is acknowledged once it can
+complete. Writes to ``STATUS`` are never held for the copy.
+
+.. list-table:: ``STATUS`` read by the state of the register domain
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - ``core_reset_q``
+     - Status copy
+     - Read
+   * - 0
+     - Valid (``status_valid_q`` = 1)
+     - Completes and shows the copy.
+   * - 0
+     - In reset, or released with no copy since
+     - Waits for the first copy.
+   * - 1
+     - Not yet cleared (``status_copy_rst_n`` = 1)
+     - Waits until the copy is cleared.
+   * - 1
+     - Cleared
+     - Completes and shows the core's reset values: ``core_reset`` and ``weights_invalid`` 1, the
+       other bits of the copy zero.
+
+The copy's ``weights_invalid`` bit resets to 1, as the core's own flag does, so a read of the cleared
+copy shows the core's reset state in every bit (bit 6 of ``STATUS``). Bits 0, 1 and 8 belong to the register domain and are live in
+every state. Every read therefore shows either a copy taken after the last reset of either domain,
+or, with ``core_reset`` set, the core's reset values.
+
+For example, when ``rst_n`` falls, ``u_regs.u_reset_sync_core_seen`` drops ``core_seen_rst_n`` at
+once. At the next ``reg_clk`` edge ``core_reset_q`` is set, and at the edge after it the status
+synchronizer clears the copy. A read captured at the first edge still shows the last copy, with
+``core_reset`` 0. A read in the cycle between the two edges waits, and from the second edge on reads
+show the reset values. That wait is zero, one or two cycles, since ``core_reset_q`` and the
+synchronizer's first stage each resolve the falling ``core_seen_rst_n`` at the first or the second
+edge. Where the first stage resolves it first, a read captured at the second edge still shows the
+last copy with ``core_reset`` 0, which is the state before the reset. When ``rst_n`` rises,
+``core_seen_rst_n`` rises two edges later, ``core_reset_q`` falls at the next edge and the copy is
+released at the edge after that. Reads wait from the fall of ``core_reset_q`` until the first copy
+arrives, within the bound that the interface document gives (section "Register port"). The core
+usually raises its first request before that release, so the copy taken at the releasing edge is
+lost while its acknowledge is sent, and the first copy that counts comes one round trip later.
+
 Reset scheme
 ------------
 
@@ -336,6 +409,10 @@ port on ``reg_clk``. Each is asserted asynchronously and released through a two-
 synchronizer (``mdfe_reset_sync``) in every domain that it serves. The first stage's data input is
 tied high, and both stages are reset by the raw reset. The synchronizer's output is its second stage,
 or the raw reset itself while ``test_mode`` is high, so that scan controls every reset from a pin.
+The status copy's synchronizer (``mdfe_reset_sync_clear``) also has a synchronous clear. Its first
+stage takes ``core_seen_rst_n`` in place of the constant, so its output falls two ``reg_clk`` edges
+after ``core_seen_rst_n`` falls, and rises two edges after both its raw reset and
+``core_seen_rst_n`` are high.
 
 .. list-table::
    :header-rows: 1
@@ -360,19 +437,30 @@ or the raw reset itself while ``test_mode`` is high, so that scan controls every
    * - ``u_regs.u_reset_sync_core_seen``
      - ``reg_clk``
      - ``rst_n``
-     - Nothing directly. It feeds the register ``core_reset_q``, which holds off requests to a core in reset
+     - Nothing directly. It feeds the register ``core_reset_q``, which holds off requests to a core in
+       reset, and the first stage of ``u_regs.u_reset_sync_status``
    * - ``u_regs.u_reset_sync_status``
      - ``reg_clk``
-     - ``rst_n`` and ``reg_rst_n``
-     - The status copy and the flag suppression
+     - ``reg_rst_n``
+     - The status copy, the flag suppression and the valid flag. Its first stage's data input is
+       ``core_seen_rst_n``
 
 With ``test_mode`` low, every asynchronous reset pin of a register is driven, through buffers and
 inverters only, by a synchronizer's output. The only exception is a synchronizer's own two stages,
-which take the raw reset: a reset pin through buffers, or for ``u_reset_sync_status`` the AND of
-both reset pins. No other logic drives a reset pin, so every reset is released by a register on
-the clock of the registers that it resets. With ``test_mode`` high the bypass passes the raw reset,
-and for the status copy that is the AND of both pins, so a tester must not move the two reset pins
-in one cycle. The project's reset-structure check holds a netlist to this rule.
+which take the raw reset, a reset pin through buffers. A synchronizer's first stage has its data
+input tied high, or, in a synchronizer with a synchronous clear, driven by another synchronizer's
+output on the same clock. No other logic drives a reset pin, so every reset is released by a
+register on the clock of the registers that it resets, and the core reset clears the status copy by
+such a register as well. The project's reset-structure check holds a netlist to this rule. It
+accepts both kinds of first stage, and a bypass that joins the raw reset with the other reset pin.
+
+With ``test_mode`` high the bypass passes the raw reset, which is a single reset pin for every
+synchronizer but the status copy's. Its clear acts through the first stage, which the bypass skips,
+so its bypass passes the AND of both reset pins instead, as in release 1.2, and either pin clears the
+copy, the flag suppression and the valid flag at once. Reads then wait and complete as in the table
+above, except that a pin moving while a read is pending clears the copy between clock edges. A
+tester must therefore not move a reset pin while a ``STATUS`` read is pending, nor move the two pins
+in one cycle, while ``test_mode`` is high.
 
 The status copy must be cleared by either reset, since it holds core state that the register port
 shows. Release 1.1 took its reset from the AND of two synchronizer outputs, one of each pin. Release
@@ -382,6 +470,16 @@ later pin rises. That can differ by one edge from the release of the register do
 register can observe, since a status copy and a flag clear both wait for a handshake that the
 register domain's own reset holds off. The change was made on the
 routed layout of release 1.1 as an engineering change order.
+
+Release 1.3 makes ``u_regs.u_reset_sync_status`` a synchronizer with a synchronous clear, whose raw
+reset is ``reg_rst_n`` alone and whose first stage takes ``core_seen_rst_n``. The copy, the flag
+suppression and the valid flag are reset at once by ``reg_rst_n``, which also resets ``rdata_q``, so
+no read can capture a mix of two states. The core reset clears them by a register on ``reg_clk``,
+two edges after ``core_seen_rst_n`` falls, and never in the middle of a cycle (design review row E3).
+After a core reset they are released one edge after ``core_reset_q`` falls, and the read hold of
+section "Register port" covers that edge. With ``test_mode`` high the bypass passes both reset pins as
+in 1.2, through the AND gate that fed the synchronizer's raw reset in 1.2 and now feeds the bypass
+alone. The change is made in the metal layers alone, on the spare cells of 1.2.
 
 RTL freeze
 ----------
@@ -401,3 +499,9 @@ Release 1.2 leaves ``rtl/`` as it was in 1.1, so that make still rebuilds the 1.
 change, the status copy's reset of section "Reset scheme", is a patch in ``eco/`` that make applies to
 a copy of the RTL and carries into the routed layout of 1.1 as an engineering change order. The reason
 was the synthesis warning on that reset and the reset-structure check that confirms it.
+
+Release 1.3 leaves ``rtl/`` as it was in 1.1 as well. Its change, the status reads after a reset of
+section "Register port", is a second patch in ``eco/`` that make applies on top of the first, to a
+copy of the RTL and the bench. The reasons were rows E1 and E2 of the design review of release 1.2, and row
+E3. The change is carried into the routed layout of 1.2 in the metal layers alone, on the spare cells
+that 1.2 placed, so no cell is added, moved or removed.
