@@ -229,6 +229,64 @@ in stream order. It issues the first cell of a cube only when the pipeline, the 
 the covariance write-back are idle and no readout or BIST holds the boundary. That cycle is the
 frame start.
 
+Record timing
+~~~~~~~~~~~~~
+
+A frame's sixteen record words leave the block as one packet, because the record FIFO holds them
+until zone 7's second word is in. The time of that packet follows from the cube's last beat, the
+cycle in which ``s_axis_tvalid`` and ``s_axis_tready`` are high with the cube's final beat, and from
+the block exponent and moments of each zone. From the issue of the last cell on, only advancing
+cycles are counted. A cycle advances unless ``m_axis_tready`` was low at the clock edge before it, since the
+stall register then holds every stage.
+
+The last cell reaches the issue side three clock cycles after its last beat, whether the block
+stalls or not, because the capture side does not wait for the stall. It is issued in the first
+advancing cycle from then on, provided the cell before it is done, which takes 8 advancing cycles
+from that cell's own issue (section "Issue sequence"). When the stream runs ahead of the issue, the
+intake holds up to two cells, and the last cell then waits for the cells in front of it. With a
+stream that keeps pace with the issue, for example, the last beat comes 11 cycles before the issue.
+
+Counted from the issue of the last cell, the steps are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Advancing cycles after the issue of the last cell
+   * - Profile complete
+     - 19
+   * - Moments of zone ``z`` reach the tracker
+     - ``155 + 128 (z mod 4) + 4 (z div 4)``
+   * - Zone ``z`` starts in the tracker
+     - One cycle after its moments, or one cycle after zone ``z - 1``'s second record word,
+       whichever is later
+   * - Zone ``z``'s first record word enters the FIFO
+     - Its start plus ``2 + |e_z - 7|``, plus 143 if its ``M0`` is not zero, plus 135 (18 in the
+       first frame after a core reset)
+   * - Zone ``z``'s second record word enters the FIFO
+     - One cycle after its first
+   * - The packet's first word enters the output slice
+     - Two cycles after zone 7's second word, and one word in each advancing cycle after it
+
+Here ``e_z`` is the zone's block exponent. The first term is the power scaling, one cycle for each
+step of the exponent from 7. The 143 cycles are the centroid division and the spread, which an empty
+zone skips. The 135 cycles are the three filters, 45 cycles each, which in the first frame only load
+their state in 6 cycles each. A word in the output slice leaves at the first later clock edge at which
+``m_axis_tready`` is high, after the words in front of it.
+
+In a typical frame every zone has moments and its work outlasts the 128 cycles between zone pairs,
+so the zones follow one another without a gap. With ``e_z = 9`` in all zones and the sink ready, the
+first word of zone ``z``'s record leaves ``2,433 + 2z`` cycles after the cube's last beat, and
+``1,497 + 2z`` cycles after it in the first frame after a core reset. A zone waits for its moments
+only behind quick zones, such as empty ones in the first frame.
+
+A readout in progress is never cut short, and a readout whose boundary is granted starts before a
+complete record packet that is ready in the same cycle. A record packet that waits for readouts
+writes its first word into the output slice two advancing cycles after the last readout word before
+it. The tracker itself waits only when the FIFO still holds the previous frame's packet, which needs
+a sink or a series of readouts that hold the output for about a whole frame.
+
 Unit interfaces
 ~~~~~~~~~~~~~~~
 

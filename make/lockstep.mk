@@ -58,6 +58,19 @@ stall-arms-fails: $(RTL_FILES) $(LOCKSTEP_FILES) tests/cases/stall_arms_damage.p
 	grep -q 'unit clock rose in a stall' $(LOCKSTEP)-stall/runs/*.log || { echo "no stall-arm error"; exit 1; }
 	echo "stall-arm check stopped the damaged copy, as it must"
 
+# A copy of the RTL whose tracker starts zone 0 late must fail the main bench's record timing check
+.PHONY: record-timing-fails
+record-timing-fails: $(RTL_FILES) $(BENCH_FILES) $(GATE_MODELS) tests/cases/record_timing_damage.patch
+	rm -rf $(LOCKSTEP)-timing
+	mkdir -p $(LOCKSTEP)-timing/rtl
+	cp $(RTL_FILES) $(LOCKSTEP)-timing/rtl/
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(LOCKSTEP)-timing < tests/cases/record_timing_damage.patch
+	$(call simulate_bench,$(BENCH_FILES) $(GATE_MODELS) $(addprefix $(LOCKSTEP)-timing/,$(RTL_FILES)) \
+	    +test=workload +seed=1 $(BENCH_PERIOD)) > $(LOCKSTEP)-timing/run.log 2>&1 \
+	    && { echo "record timing check passed a damaged copy"; exit 1; } || true
+	grep -q 'record word 0 (zone 0) left' $(LOCKSTEP)-timing/run.log || { echo "no record timing error"; exit 1; }
+	echo "record timing check stopped the damaged copy, as it must"
+
 # The reference copy in tests/lockstep, generated from the release's tag
 .PHONY: lockstep-reference
 lockstep-reference:

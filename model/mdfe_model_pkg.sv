@@ -224,6 +224,25 @@ package mdfe_model_pkg;
     return d < DOPPLERS / 2 ? longint'(d) : longint'(d - DOPPLERS);
   endfunction
 
+  // Record timing. ISSUE_CYCLES are clock cycles from the cube's last beat to the cycle that may issue its
+  // last cell; every other count is of cycles in which the block advances.
+  localparam int ISSUE_CYCLES = 3;
+  localparam int PROFILE_CYCLES = 19;
+  localparam int MOMENT_CYCLES = 136;
+  localparam int ZONE_PAIR_CYCLES = 128;
+  localparam int UPPER_ZONE_CYCLES = 4;
+  localparam int FEATURE_CYCLES = 143;
+  localparam int FILTER_CYCLES = 135;
+  localparam int FIRST_FILTER_CYCLES = 18;
+  localparam int PACKET_START_CYCLES = 2;
+
+  // Tracker work of one zone, from its start to its first record word
+  function automatic int zone_work_cycles(int exponent, bit empty_moments, bit started);
+    int power_cycles;
+    power_cycles = exponent > 7 ? exponent - 7 : 7 - exponent;
+    return 2 + power_cycles + (empty_moments ? 0 : FEATURE_CYCLES) + (started ? FILTER_CYCLES : FIRST_FILTER_CYCLES);
+  endfunction
+
   // Results of one frame under one configuration
   class mdfe_frame_result;
     config_t cfg;
@@ -266,6 +285,19 @@ package mdfe_model_pkg;
         raw[z][FEATURE_CENTROID] = m0[z] == 0 ? 0 : sat_signed(divide_half_even(256 * m1[z], m0[z]), 16);
         variance = variance_q16(m0[z], m1[z], m2[z]);
         raw[z][FEATURE_SPREAD] = sqrt_rounded(variance);
+      end
+    endfunction
+
+    // Cycle of each zone's first record word into the output FIFO, counted from the issue of the cube's
+    // last cell; the second word follows in the next cycle
+    function void record_cycles(bit started, output int first_word [ZONES]);
+      int zone_start;
+      int moment;
+      for (int z = 0; z < ZONES; z++) begin
+        moment = PROFILE_CYCLES + MOMENT_CYCLES + ZONE_PAIR_CYCLES * (z % 4) + UPPER_ZONE_CYCLES * (z / 4);
+        zone_start = moment + 1;
+        if (z > 0 && first_word[z - 1] + 2 > zone_start) zone_start = first_word[z - 1] + 2;
+        first_word[z] = zone_start + zone_work_cycles(exponent[z], m0[z] == 0, started);
       end
     endfunction
   endclass

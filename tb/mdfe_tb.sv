@@ -128,6 +128,7 @@ module mdfe_tb;
     int frame_number;
     mdfe_frame_result candidate [$];
     bit history_written;
+    longint last_beat_cycle;
   endclass
 
   class packet_expect;
@@ -251,6 +252,27 @@ module mdfe_tb;
   longint packet_end_cycle;
   logic [1:0] packet_kind_log [$];
   longint packet_gap_log [$];
+
+  // Record timing
+  // Edge flags of the log: the block advances, ready, a word is taken, a record word, the last word
+  localparam int TAIL_HOLD_CYCLES = 24;
+  localparam int EDGE_ADVANCE = 0;
+  localparam int EDGE_READY = 1;
+  localparam int EDGE_TAKEN = 2;
+  localparam int EDGE_RECORD = 3;
+  localparam int EDGE_LAST = 4;
+  longint driver_advances;
+  bit driver_ready_sampled;
+  longint tail_release;
+  bit log_ready_sampled;
+  logic [4:0] edge_log [$];
+  longint edge_log_start;
+  bit timing_due;
+  frame_expect timing_frame;
+  mdfe_frame_result timing_result;
+  bit timing_started;
+  longint timed_packets;
+  longint timed_behind_readout;
 
   // Register port
 
@@ -505,7 +527,18 @@ module mdfe_tb;
     end
   endfunction
 
+  // The last cell of a complete cube waits until the block has surely issued the cells before it, so that
+  // the cube's last beat alone sets the cycles of the frame's records. The hold covers the cell in issue
+  // and the two buffered behind it, 8 advancing cycles each.
+  function automatic bit tail_held();
+    if (current_item == null) return 1'b0;
+    return current_item.kind == ITEM_CUBE && current_item.beats == CUBE_BEATS && beat_index == CUBE_BEATS - 2
+        && driver_advances < tail_release;
+  endfunction
+
   always @(posedge clk) begin
+    if (driver_ready_sampled) driver_advances++;
+    driver_ready_sampled = m_axis_tready;
     if (abort_pending) begin
       if (item_active) beats_sent_total += beat_index;
       item_active = 1'b0;
@@ -521,6 +554,7 @@ module mdfe_tb;
       end
       beats_accepted++;
       beat_index++;
+      if (beat_index == CUBE_BEATS - 2) tail_release = driver_advances + TAIL_HOLD_CYCLES;
       s_axis_tvalid <= 1'b0;
     end
     if (item_active && beat_index == current_item.beats) begin
@@ -536,7 +570,7 @@ module mdfe_tb;
         beat_index = 0;
         if (current_item.kind == ITEM_CUBE) generate_cube(current_item);
       end
-      if (item_active && !driver_hold && random_range(0, 99) >= gap_percent) begin
+      if (item_active && !driver_hold && !tail_held() && random_range(0, 99) >= gap_percent) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= item_beat(current_item, beat_index);
         s_axis_tlast <= beat_index == current_item.tlast_beat;
@@ -619,6 +653,7 @@ module mdfe_tb;
     end else begin
       expect_entry = new();
       expect_entry.frame_number = model.frame_count;
+      expect_entry.last_beat_cycle = item.last_cycle;
       expect_entry.candidate.push_back(model.run_profile(cfg_working));
       if (has_ambiguous) expect_entry.candidate.push_back(model.run_profile(ambiguous.cfg));
       if (item.style == STYLE_EXPONENT) begin
@@ -843,8 +878,171 @@ module mdfe_tb;
       end
     end
     if (choice < 0) choice = 0;
+    timing_frame = packet_frame;
+    timing_result = packet_frame.candidate[choice];
+    timing_started = model.track_started;
+    timing_due = 1'b1;
     model.make_records(packet_frame.candidate[choice], packet_frame.frame_number, 1'b1);
     if (!packet_frame.history_written) commit_frame(packet_frame, choice);
+  endfunction
+
+  // Record timing against the reference
+
+  // Every clock edge is logged from the last beat of the oldest frame whose records are due
+  always @(posedge clk) begin
+    logic [4:0] flags;
+    flags = '0;
+    flags[EDGE_ADVANCE] = log_ready_sampled;
+    flags[EDGE_READY] = m_axis_tready;
+    flags[EDGE_TAKEN] = m_axis_tvalid && m_axis_tready && rst_n;
+    flags[EDGE_RECORD] = m_axis_tuser == TYPE_RECORD;
+    flags[EDGE_LAST] = m_axis_tlast;
+    log_ready_sampled = m_axis_tready;
+    if (edge_log.size() == 0) edge_log_start = cycle;
+    edge_log.push_back(flags);
+    if (timing_due) begin
+      timing_due = 1'b0;
+      if (checks_enabled) record_timing_check(timing_frame, timing_result, timing_started);
+    end
+    edge_log_trim();
+  end
+
+  function automatic void edge_log_trim();
+    longint keep_from;
+    keep_from = cycle - 2;
+    if (timing_due) keep_from = timing_frame.last_beat_cycle;
+    else if (frames_expected.size() > 0) keep_from = frames_expected[0].last_beat_cycle;
+    while (edge_log.size() > 0 && edge_log_start < keep_from) begin
+      void'(edge_log.pop_front());
+      edge_log_start++;
+    end
+  endfunction
+
+  // Advancing edges from log position from on, at most count of them
+  function automatic void advancing_edges(int from, int count, ref int edges [$]);
+    edges.delete();
+    for (int e = from; e < edge_log.size() && edges.size() < count; e++)
+      if (edge_log[e][EDGE_ADVANCE]) edges.push_back(e);
+  endfunction
+
+  // The output register holds two words. A word leaves at the first ready edge after the edge that pushed
+  // it, behind the words pushed before it.
+  function automatic void output_departures(int pushes [$], ref int departures [$]);
+    int waiting;
+    int next_push;
+    waiting = 0;
+    next_push = 0;
+    departures.delete();
+    for (int e = pushes[0]; e < edge_log.size() && departures.size() < pushes.size(); e++) begin
+      if (edge_log[e][EDGE_READY] && waiting > 0) begin
+        departures.push_back(e);
+        waiting--;
+      end
+      if (next_push < pushes.size() && pushes[next_push] == e) begin
+        waiting++;
+        next_push++;
+      end
+    end
+  endfunction
+
+  function automatic void record_timing_check(frame_expect frame, mdfe_frame_result result, bit started);
+    int first_word [ZONES];
+    int beat;
+    int issue;
+    int words_due;
+    int found [$];
+    int records [$];
+    int readout [$];
+    int candidates [$];
+    int fitting;
+    int expected [$];
+    beat = int'(frame.last_beat_cycle - edge_log_start);
+    if (beat < 0) begin
+      bench_fault($sformatf("frame %0d record timing: the edge log starts after the cube's last beat", frame.frame_number));
+      return;
+    end
+    result.record_cycles(started, first_word);
+    words_due = first_word[ZONES - 1] + 1 + PACKET_START_CYCLES;
+    advancing_edges(beat + ISSUE_CYCLES, 1, found);
+    if (found.size() == 0) begin
+      bench_fault($sformatf("frame %0d record timing: no advancing edge after the cube's last beat", frame.frame_number));
+      return;
+    end
+    issue = found[0];
+
+    // Words taken since the last beat: this packet's, and the readouts ahead of it
+    for (int e = beat; e < edge_log.size(); e++) begin
+      if (edge_log[e][EDGE_TAKEN] && edge_log[e][EDGE_RECORD]) records.push_back(e);
+      else if (edge_log[e][EDGE_TAKEN]) readout.push_back(e);
+    end
+    while (records.size() > RECORD_WORDS) void'(records.pop_front());
+    if (records.size() < RECORD_WORDS) begin
+      bench_fault($sformatf("frame %0d record timing: %0d record words in the edge log", frame.frame_number,
+                            records.size()));
+      return;
+    end
+    while (readout.size() > 0 && readout[readout.size() - 1] > records[0]) void'(readout.pop_back());
+    for (int k = readout.size() - 2; k >= 0; k--) begin
+      if (edge_log[readout[k]][EDGE_LAST]) begin
+        readout = readout[k + 1:$];
+        break;
+      end
+    end
+
+    // A readout's words are pushed in consecutive advancing edges, and records that wait for it follow its
+    // last push after one advancing edge. Its first push is at the last ready edge before its first word
+    // left, or at the edge after, whichever gives the departures seen.
+    if (readout.size() > 0) begin
+      int last_ready;
+      last_ready = readout[0] - 1;
+      while (last_ready > beat && !edge_log[last_ready][EDGE_READY]) last_ready--;
+      if (edge_log[last_ready][EDGE_ADVANCE]) candidates.push_back(last_ready);
+      if (last_ready + 1 < readout[0]) candidates.push_back(last_ready + 1);
+    end else begin
+      candidates.push_back(-1);
+    end
+
+    fitting = 0;
+    foreach (candidates[c]) begin
+      int pushes [$];
+      int departures [$];
+      int advancing [$];
+      int record_push;
+      bit fits;
+      if (candidates[c] >= 0) advancing_edges(candidates[c], readout.size(), pushes);
+      advancing_edges(issue, words_due + 1, advancing);
+      if (advancing.size() <= words_due) continue;
+      record_push = advancing[words_due];
+      if (pushes.size() > 0) begin
+        advancing_edges(pushes[pushes.size() - 1] + 1, 2, advancing);
+        if (advancing.size() < 2) continue;
+        if (advancing[1] > record_push) record_push = advancing[1];
+      end
+      advancing_edges(record_push, RECORD_WORDS, advancing);
+      foreach (advancing[k]) pushes.push_back(advancing[k]);
+      output_departures(pushes, departures);
+      fits = departures.size() == readout.size() + RECORD_WORDS;
+      for (int k = 0; fits && k < readout.size(); k++) fits = departures[k] == readout[k];
+      if (fits) begin
+        fitting++;
+        expected = departures[readout.size():$];
+      end
+    end
+    if (fitting != 1) begin
+      fail($sformatf("frame %0d record timing: %0d output histories fit the %0d readout words ahead of the records",
+                     frame.frame_number, fitting, readout.size()));
+      return;
+    end
+
+    timed_packets++;
+    if (readout.size() > 0) timed_behind_readout++;
+    for (int k = 0; k < RECORD_WORDS; k++) begin
+      if (records[k] != expected[k]) begin
+        fail($sformatf("frame %0d record word %0d (zone %0d) left %0d cycles after the cube's last beat, reference %0d",
+                       frame.frame_number, k, k / 2, records[k] - beat, expected[k] - beat));
+        break;
+      end
+    end
   endfunction
 
   // Register port monitor
@@ -1327,6 +1525,14 @@ module mdfe_tb;
     beats_sent_total = 0;
     cov_packets_received = 0;
     hist_packets_received = 0;
+    driver_advances = 0;
+    driver_ready_sampled = 1'b0;
+    tail_release = 0;
+    log_ready_sampled = 1'b0;
+    edge_log.delete();
+    timing_due = 1'b0;
+    timed_packets = 0;
+    timed_behind_readout = 0;
     sticky_expected = 32'd0;
     for (int z = 0; z < ZONES; z++) weight_amplitude[z] = 2047;
     model = new();
@@ -1357,6 +1563,10 @@ module mdfe_tb;
     $display("run %s seed %0d: %0d frames, %0d record packets, %0d covariance and %0d history readouts, %0d words checked",
              test_name, seed, frames_completed, records_received, cov_packets_received, hist_packets_received,
              check_count);
+    $display("record timing: %0d packets timed against the reference, %0d of them behind a readout", timed_packets,
+             timed_behind_readout);
+    if (timed_packets != records_received)
+      fail($sformatf("%0d record packets, %0d timed against the reference", records_received, timed_packets));
     if (error_count > 0) begin
       $display("BENCH FAIL %0d errors", error_count);
       $fatal(1, "bench failed");
