@@ -198,7 +198,7 @@ SIGNOFF_CONFIG := signoff/mdfe.toml
 .PHONY: ci ci-function ci-early
 
 ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
-    eco eco-checks eco2 eco2-checks eco2-reads eco2-reads-fails
+    eco eco-checks eco2 eco2-checks eco2-reads eco2-reads-fails record-timing-fails
 
 .PHONY: check-tools
 check-tools:

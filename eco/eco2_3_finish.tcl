@@ -1,10 +1,11 @@
 # Change 2, step 3: the spliced layout read back, with its netlist, parasitics and timing
 #
-# Stops on negative slack, an antenna violation, a router violation, or an input of a used spare that is not
-# wired. The router's report of step 2 also lists, on a branch's own net beside its anchor, the stretch of
+# Stops on negative slack, an antenna violation, a router violation, an input of a used spare that is not
+# wired, or a touched net over the fanout limit. The router's report of step 2 also lists, on a branch's own net beside its anchor, the stretch of
 # wire that the scratch copy left out; those are not violations of the layout and are listed apart.
 
 source flow/settings.tcl
+source eco/settings.tcl
 set eco $::env(ECO_BUILD)
 set build $eco
 set_thread_count $::env(THREADS)
@@ -97,19 +98,55 @@ foreach name $eco2_spares {
     }
 }
 
+# No touched net over the cells' fanout limit. The scan enable is held constant in both timed modes and its tree
+# has no load to spare anywhere, so a net of that tree over the limit is listed in the report but does not stop
+# the step.
+proc tree_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+set file [open $eco/touched_nets.txt]
+set over {}
+set over_scan_enable {}
+foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > $max_fanout} {
+        if {[tree_root $net] eq "scan_en"} {
+            lappend over_scan_enable "$name ($loads)"
+        } else {
+            lappend over "$name ($loads)"
+        }
+    }
+}
+close $file
+
 set report [open $eco/reports/$stage.rpt a]
 puts $report "router violations $violations"
 puts $report "router reports beside anchors, not in the layout $beside"
 puts $report "antenna violations $antenna"
 puts $report "unwired spare pins [llength $open_pins] $open_pins"
+puts $report "touched nets over the fanout limit [llength $over] $over"
+puts $report "touched nets of the scan enable tree over the fanout limit [llength $over_scan_enable] $over_scan_enable"
 close $report
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "worst slack: setup %.3f ns, hold %.3f ns; router violations %d; antenna violations %d; unwired spare pins %d" \
     $setup_slack $hold_slack $violations $antenna [llength $open_pins]]
-if {$setup_slack < 0 || $hold_slack < 0 || $violations || $antenna || [llength $open_pins]} {
-    error "the change leaves negative slack, a router or antenna violation, or an unwired spare pin"
+if {$setup_slack < 0 || $hold_slack < 0 || $violations || $antenna || [llength $open_pins] || [llength $over]} {
+    error "the change leaves negative slack, a router or antenna violation, an unwired spare pin or a net over the fanout limit"
 }
 
 write_db $eco/3_finish.odb

@@ -4,6 +4,7 @@
 #   fn:NAME        output of another function
 #   pin:CELL/PIN   the net on that pin (a register by its name without the suffix that synthesis adds)
 #   near:GLOB/PIN  the net on that pin of the matching cell nearest to the spare
+#   copy:CELL/PIN  the nearest net of that pin's buffer tree with room for one more load (fanout limit 8)
 #   tiehi          the tie-high net of the spare's own cluster
 #   chain          scan input: the scan-out of the nearest register-port scan flop, whose successor then
 #                  shifts from this function's register
@@ -20,15 +21,16 @@ status_valid      flop   eco2_status_valid       CLK=near:u_regs.status_copy_q*/
 valid_scan        mux2   eco2_valid_scan         A0=tiehi A1=chain S=near:*/SCE
 copy_cleared      nor2   eco2_copy_cleared       A=pin:u_regs.core_reset_q/Q B=near:u_regs.status_copy_q*/RESET_B
 hold_select       aoi21  eco2_hold_select        A1=pin:u_regs.core_reset_q/Q A2=fn:status_valid B1=fn:copy_cleared
-hold_n            nand2  eco2_hold_n             A=pin:u_regs._0843_/Y B=fn:hold_select
+hold_n            nand2  eco2_hold_n             A=copy:u_regs._0843_/Y B=fn:hold_select
 open_n            oai21  eco2_open_n             A1=fn:hold_n A2=pin:u_regs.write_q/Q B1=pin:u_regs.request_q/Q
 weights_stored    inv    eco2_weights_stored     A=pin:u_regs.status_data_q[4]/Q
 weights_read      inv    eco2_weights_read       A=pin:u_regs.status_copy_q[4]/Q
+reset_buffer      buf    eco2_reg_rst_n          A=copy:u_regs.u_reset_sync_reg.stage_q[0]/RESET_B
 
 # Loads that move to a new function or to another net, and the status reset synchronizer's rewiring
 move  u_regs._0866_/D                               fn:open_n
 move  u_regs.status_copy_q[4]/D                     fn:weights_stored
 move  u_regs._1004_/A2                              fn:weights_read
 move  u_regs.u_reset_sync_status.stage_q[0]/D       pin:u_regs._1123_/X
-move  u_regs.u_reset_sync_status.stage_q[0]/RESET_B pin:u_regs.u_reset_sync_reg.stage_q[0]/RESET_B
-move  u_regs.u_reset_sync_status.stage_q[1]/RESET_B pin:u_regs.u_reset_sync_reg.stage_q[0]/RESET_B
+move  u_regs.u_reset_sync_status.stage_q[0]/RESET_B fn:reset_buffer
+move  u_regs.u_reset_sync_status.stage_q[1]/RESET_B fn:reset_buffer

@@ -20,9 +20,12 @@ SPARE = re.compile(r'^spare_(\d+)_(\w+)$')
 KIND_SUFFIXES = {'inv': ('inv1', 'inv2'), 'buf': ('buf2',), 'nand2': ('nand2',), 'nor2': ('nor2',),
                  'aoi21': ('aoi21',), 'oai21': ('oai21',), 'mux2': ('mux2',), 'flop': ('flop',)}
 SCAN_FLOP = re.compile(r'^sg13g2_sdfrbpq_\d+$')
-# Chain neighbours of a register-port flop: register-port flops on reg_clk trees, no synchronizer stage
+BUFFER = re.compile(r'^sg13g2_(buf|dlygate|clkbuf)')
+# Chain neighbours of a register-port flop: register-port flops clocked from reg_clk, no synchronizer stage
 CHAIN_NEIGHBOUR = re.compile(r'^u_regs\.(?!.*sync)')
-REG_CLOCK = re.compile(r'reg_clk|u_regs_')
+REG_CLOCK = 'reg_clk'
+CLOCK_GATE = re.compile(r'^sg13g2_\w*gcp_\d+$')
+INVERTER = re.compile(r'^sg13g2_inv_\d+$')
 
 
 def read_netlist(path):
@@ -56,16 +59,20 @@ def main():
     parser.add_argument('--def', dest='layout', required=True)
     parser.add_argument('--plan', required=True)
     parser.add_argument('--table', required=True)
+    parser.add_argument('--max-fanout', type=int, default=8, help="the cells' fanout limit")
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
     places = read_places(args.layout)
     by_base = {re.sub(r'\$_\w+_$', '', name): name for name in cells}
     net_cells = {}
-    for name, (_, pins) in cells.items():
-        for net in pins.values():
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
             if net:
                 net_cells.setdefault(net, []).append(name)
+                if is_output(master, pin):
+                    drivers[net] = name
 
     def place(name):
         if name not in places:
@@ -103,14 +110,26 @@ def main():
             if all(net in ties for net in inputs):
                 spares[name] = (int(match.group(1)), match.group(2), master)
 
-    # Scan links between register-port flops: the predecessor's scan-out drives the successor's SCD alone
+    def clock_root(net):
+        """The port at the root of a clock net, through buffers, inverters and clock gates"""
+        while net in drivers:
+            master, pins = cells[drivers[net]]
+            if CLOCK_GATE.match(master):
+                net = pins['CLK']
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = pins['A']
+            else:
+                return None
+        return net
+
+    # Scan links between register-port flops on reg_clk: the predecessor's scan-out drives the successor's SCD
     links = []
     for name, (master, pins) in cells.items():
-        if not SCAN_FLOP.match(master) or not CHAIN_NEIGHBOUR.match(name) or not REG_CLOCK.search(pins.get('CLK', '')):
+        if not SCAN_FLOP.match(master) or not CHAIN_NEIGHBOUR.match(name) or clock_root(pins.get('CLK')) != REG_CLOCK:
             continue
         driver = [other for other in net_cells.get(pins['SCD'], []) if cells[other][1].get('Q') == pins['SCD']]
         if len(driver) == 1 and SCAN_FLOP.match(cells[driver[0]][0]) and CHAIN_NEIGHBOUR.match(driver[0]) and \
-                REG_CLOCK.search(cells[driver[0]][1].get('CLK', '')):
+                clock_root(cells[driver[0]][1].get('CLK')) == REG_CLOCK:
             links.append((driver[0], name))
 
     functions = []
@@ -156,6 +175,22 @@ def main():
                 if best is None:
                     sys.exit(f'nothing matches {source}')
                 return best
+            if source.startswith('copy:'):
+                # the nearest net of the signal's buffer tree that has room for one more load
+                root = pin_net(source[5:])
+                while root in drivers and BUFFER.match(cells[drivers[root]][0]):
+                    root = cells[drivers[root]][1]['A']
+                tree = [root]
+                for net in tree:
+                    for other in net_cells.get(net, []):
+                        master, pins = cells[other]
+                        if BUFFER.match(master) and pins.get('A') == net and pins.get('X'):
+                            tree.append(pins['X'])
+                room = [net for net in tree if len(net_cells[net]) - 1 < args.max_fanout]
+                if not room:
+                    sys.exit(f'no net of the buffer tree of {source} has room for a load')
+                best = min(room, key=lambda net: net_distance(net, point))
+                return best, net_distance(best, point)
             if source == 'chain':
                 flop = [chosen[f][0] for f in chosen if chosen[f][1] == 'flop']
                 flop_point = place(flop[-1]) if flop else point

@@ -146,7 +146,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 --- a/tb/mdfe_reset_reads.svh
 +++ b/tb/mdfe_reset_reads.svh
-@@ -0,0 +1,390 @@
+@@ -0,0 +1,393 @@
 +// STATUS reads around resets of either domain, run reset_reads
 +
 +  // The copy's reset is released within 4 reg_clk edges of the later reset pin, and one status round
@@ -322,7 +322,10 @@ diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 +        fail($sformatf("%s: STATUS %h with core_reset 1 is not the reset value %h", read_case, status, reset_value));
 +    end else begin
 +      if (capture_cycle < clear_check_until) clear_reads++;
-+      if (capture_time > core_fall_time && capture_time < core_fall_time + reg_period_ns) begin
++      // The core reset is seen at the first or the second reg_clk edge after the fall, as the two
++      // registers that sample it resolve, so a read captured up to the second edge may show the state
++      // before the reset
++      if (capture_time > core_fall_time && capture_time <= core_fall_time + 2 * reg_period_ns) begin
 +        if ((status & mask) !== (state_before & mask))
 +          fail($sformatf("%s: STATUS %h captured %0.1f ns after the rst_n fall is neither the state before %h nor the reset value",
 +                         read_case, status, capture_time - core_fall_time, state_before));
@@ -540,7 +543,7 @@ diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 diff -ruN a/tb/mdfe_tb.sv b/tb/mdfe_tb.sv
 --- a/tb/mdfe_tb.sv
 +++ b/tb/mdfe_tb.sv
-@@ -1417,6 +1417,7 @@
+@@ -1627,6 +1627,7 @@
        "corners": test_corners();
        "pauses": test_pauses();
        "sweep": test_sweep();
@@ -548,7 +551,7 @@ diff -ruN a/tb/mdfe_tb.sv b/tb/mdfe_tb.sv
        default: begin
          $display("BENCH FAIL unknown test %s", name);
          $fatal(1, "unknown test");
-@@ -2410,4 +2411,6 @@
+@@ -2620,4 +2621,6 @@
      wait_outputs_done();
    endtask
  

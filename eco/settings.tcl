@@ -32,3 +32,5 @@ set eco2_bottom_layer Metal1
 set eco2_top_layer Metal3
 # Highest layer of the wiring that extended nets keep, which the router must be allowed to read
 set eco2_kept_top_layer Metal5
+# The cells' fanout limit (Liberty's max_fanout), which a net that gains loads must keep
+set max_fanout 8

@@ -76,9 +76,10 @@ eco2-start-fails: $(ECO)/final.def | $(ECO2_REPORTS)
 	echo "start check failed the moved layout, as it must"
 
 # The change's functions on spare cells of the 1.2 layout
-$(eval $(call eco2_stamp,map,eco/eco2_map.py eco/eco2_compare.py eco/eco2_functions.txt $(ECO)/final.v $(ECO)/final.def))
+$(eval $(call eco2_stamp,map,eco/eco2_map.py eco/eco2_compare.py eco/eco2_functions.txt eco/settings.tcl $(ECO)/final.v $(ECO)/final.def))
 $(ECO2)/map.tcl: $(ECO2_STAMPS)/map.sha256 | $(ECO2_REPORTS) $(ECO2_LOGS)
 	python3 -B eco/eco2_map.py --functions eco/eco2_functions.txt --netlist $(ECO)/final.v --def $(ECO)/final.def \
+	    --max-fanout $$(sed -n 's/^set max_fanout //p' eco/settings.tcl) \
 	    --plan $@ --table $(ECO2_REPORTS)/spare_map.csv 2>&1 | tee $(ECO2_LOGS)/map.log
 
 # Steps on the layout, each from the output of the one before
@@ -101,7 +102,7 @@ $(ECO2)/2_route.def: $(ECO2)/2_scratch.def eco/eco2_splice.py
 	python3 -B eco/eco2_splice.py --connected $(ECO2)/1_cut.def --routed $(ECO2)/2_scratch.def \
 	    --branches $(ECO2)/branch_nets.txt --out $@ | tee $(ECO2_LOGS)/splice.log
 
-$(eval $(call eco2_stamp,3_finish,eco/eco2_3_finish.tcl flow/settings.tcl $(ECO2)/2_route.def $(CORNER_FILES) $(RCX_RULES)))
+$(eval $(call eco2_stamp,3_finish,eco/eco2_3_finish.tcl flow/settings.tcl eco/settings.tcl $(ECO2)/2_route.def $(CORNER_FILES) $(RCX_RULES)))
 $(ECO2)/3_finish.odb: $(ECO2_STAMPS)/3_finish.sha256 | $(ECO2_LOGS)
 	$(call ECO2_STEP,eco2_3_finish)
 
