@@ -315,9 +315,10 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
        copy, the suppression and the valid flag, to ``rdata_q`` and ``reg_ack_q``, are not timed,
        since the timer leaves preset and clear arcs out. A hold miss there would mix a read again.
      - Note
-     - None in this release. The margin is a clock-to-output and a reset-to-output delay against the
-       skew of one clock gate. Listed as open.
-     - None
+     - None needed. ``make eco2-reset-arcs`` times these paths with preset and clear arcs on: 29
+       endpoints, hold slack +0.551 ns at the fast corner and setup slack +15.566 ns at the slow
+       corner on the layout of run r15.
+     - ``make eco2-reset-arcs`` (a report, run with the change's checks)
    * - V4
      - With ``test_mode`` high, a reset pin that moves while a ``STATUS`` read is pending clears the
        copy and the valid flag between clock edges, so the acknowledge and the read data can resolve

@@ -138,7 +138,7 @@ eco2-views: eco2
 	$(ECO2_MAKE) views
 
 # The project's checks of the routed block on the change's layout, and its reset structure
-eco2-checks: eco2 eco2-start-fails eco2-checks-fails
+eco2-checks: eco2 eco2-start-fails eco2-checks-fails eco2-reset-arcs
 	$(MAKE) --no-print-directory reset-structure RESET_CHECK_NETLIST=$(ECO2)/final.v
 	$(ECO2_MAKE) $(ECO_CHECKS)
 
@@ -197,3 +197,12 @@ eco2-checks-fails: $(ECO2)/3_finish.odb eco/eco2_break.py scripts/check_reset_st
 	    echo "scan trace passed a scan mux selected by test_mode"; exit 1; fi
 	grep -m1 'selected by port test_mode, not by port scan_en' $(ECO2)/check/mux_on_test_mode.log
 	echo "both checks failed the damaged netlists, as they must"
+
+# Report of the hold and setup paths through the reset-to-output arcs of the status copy, its suppression and its
+# valid flag (design review row V3), which the sign-off's slack check leaves out
+.PHONY: eco2-reset-arcs
+eco2-reset-arcs: $(ECO2_REPORTS)/reset_arcs.rpt
+$(ECO2_REPORTS)/reset_arcs.rpt: $(ECO2)/3_finish.odb scripts/report_reset_arcs.tcl $(CORNER_FILES)
+	ARCS_DB=$(ECO2)/final.odb ARCS_SPEF=$(ECO2)/final.spef ARCS_REPORT=$@ $(LAYOUT) scripts/report_reset_arcs.tcl 2>&1 | \
+	    tee $(ECO2_LOGS)/reset_arcs.log
+	cat $@
