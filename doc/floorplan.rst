@@ -467,15 +467,17 @@ the tree builder stops on a ``dont_touch`` flip-flop. The spare flip-flops are n
 until a fix uses one.
 The clusters' places are given in the integration notes (section "Spare cells").
 
-Release 1.3 made its fix on cluster 48, next to the register port, and used eight of its cells. The
-mix made that fix costlier than it had to be. The spare flip-flop has no scan input, so the one
+Release 1.3 made its fix on cluster 48, next to the register port, and used all nine of its logic
+cells. The mix made that fix costlier than it had to be. The spare flip-flop has no scan input, so the one
 register of the fix became a scan cell only through the cluster's single ``mux2_1`` on ``scan_en``,
 and the read hold then had to be built from ``nor2_1`` and ``a21oi_1`` without a second mux. No
 spare flip-flop has a set, so the copy's bit that resets to 1 was kept inverted between the
-cluster's two inverters, which left no inverter for anything else. A register that needs a set in a
-later fix would find none. The next revision of the base layers should seed each cluster with a scan
+cluster's two inverters, which left no inverter for anything else, and the cluster's one buffer went to
+a reset net that had no load to spare, so none was left to split the scan enable net that the mux
+loads. A register that needs a set in a later fix would find none. The next revision of the base layers should seed each cluster with a scan
 flip-flop with reset (``sdfrbp_1``, which also gives Q_N) and one with set and reset (``sdfbbp_1``)
-in place of ``dfrbpq_1``, a second ``mux2_1`` and a third inverter. This stays open until then.
+in place of ``dfrbpq_1``, a second ``mux2_1``, a second ``buf_2`` and a third inverter. This stays open
+until then.
 
 Cell budget
 -----------

@@ -456,10 +456,10 @@ eco-records``). Every register of the block lies within 142.7 um of a cluster ce
 121 run row by row from the south-west corner, on a grid of 200 um, and clusters that fell on a
 macro stand on the nearest row, in the memory channels or beside them.
 
-Release 1.3 uses eight cells of cluster 48 for its fix, all in the metal layers (table below,
-``doc/spares_used.csv``, written by the change's mapping step and copied by ``make eco2-records``).
-Cluster 48 keeps its ``buf_2`` and its tie cells, and the other 121 clusters are untouched, which
-leaves 1,578 spare cells. The used flop, ``spare_48_flop``, is now the status copy's valid flag. It is
+Release 1.3 uses the nine logic cells of cluster 48 for its fix, all in the metal layers (table
+below, ``doc/spares_used.csv``, written by the change's mapping step and copied by ``make
+eco2-records``). Cluster 48 keeps only its tie cells, and the other 121 clusters are untouched, which
+leaves 1,577 spare cells, 1,089 of them logic cells. The used flop, ``spare_48_flop``, is now the status copy's valid flag. It is
 a scan cell through ``spare_48_mux2`` on ``scan_en`` and sits in chain 15, which is one flop longer
 (271 flops), between ``u_regs.gen_zone[3].start_q[0]`` and ``u_regs.gen_zone[3].end_q[2]``.
 

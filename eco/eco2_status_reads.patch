@@ -146,7 +146,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 --- a/tb/mdfe_reset_reads.svh
 +++ b/tb/mdfe_reset_reads.svh
-@@ -0,0 +1,393 @@
+@@ -0,0 +1,396 @@
 +// STATUS reads around resets of either domain, run reset_reads
 +
 +  // The copy's reset is released within 4 reg_clk edges of the later reset pin, and one status round
@@ -388,9 +388,9 @@ diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 +  endtask
 +
 +  // Core flags set and the copy settled
-+  task automatic flags_set(input string when);
++  task automatic flags_set(input string when, input bit with_stray = 1'b1);
 +    if (!sticky_expected[STATUS_WEIGHT_ERROR]) void'(push_weights(300, 0, 4, 3));
-+    stray_flag();
++    if (with_stray) stray_flag();
 +    repeat (20) @(posedge reg_clk);
 +    state_before = status_expected();
 +    status_check(when, 32'hFFFF_FFFF, state_before);
@@ -474,7 +474,9 @@ diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 +      logic [31:0] first;
 +      logic [31:0] seen;
 +      int requests_before;
-+      flags_set($sformatf("before reg_rst_n alone %0d", step));
++      // Steps 4 and 5 set stray_beat just before the reset, after the last status copy, so that only a
++      // copy taken after the reset shows it
++      flags_set($sformatf("before reg_rst_n alone %0d", step), !(step inside {4, 5}));
 +      event_arm($sformatf("reg_rst_n alone %0d, first read", step));
 +      if (step < 2) begin
 +        requests_before = reg_request_count;
@@ -489,6 +491,7 @@ diff -ruN a/tb/mdfe_reset_reads.svh b/tb/mdfe_reset_reads.svh
 +          end
 +        join
 +      end else begin
++        if (step inside {4, 5}) stray_flag();
 +        @(posedge reg_clk);
 +        #(1.0 + 2.3 * real'(step));
 +        reg_reset_assert();
