@@ -163,10 +163,21 @@ Runs
      - 0 (router and deck)
      - 2.17
      - ``r14_eco1.rst``
+   * - r15
+     - 663f62f
+     - Release 1.3: metal-only change on the routed r14 layout (status reads after a reset, nine
+       spares of cluster 48, Metal1 to Metal3), whole sign-off of the change's configuration
+     - +0.576 (sign-off)
+     - 0.000
+     - +0.069 (sign-off)
+     - none (no global route of the whole layout)
+     - 0 (router and deck)
+     - 2.17
+     - ``r15_eco2.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
 on the flow times the slow corner with 12% more wire capacitance and the fast one with 12% less, as
 the sign-off does. Overflow is that of the first global route, against the adjusted capacity, except
-for r14, an ECO without a first global route.
+for r14 and r15, ECOs without a first global route.
 Cell area counts standard cells only; the macros add 1.80 mm2. DRC is the router's own count.

@@ -27,3 +27,17 @@ mdfe-eco1,setup_slack_ns,0.575936
 mdfe-eco1,synth_cells,88494
 mdfe-eco1,timed_endpoints,80420
 mdfe-eco1,wire_length_um,7.26125e+06
+mdfe-eco2,bench_frame_cycles,74801
+mdfe-eco2,cell_area_um2,2.16583e+06
+mdfe-eco2,core_area_um2,4.94614e+06
+mdfe-eco2,die_area_um2,5.15405e+06
+mdfe-eco2,excepted_endpoints,4168
+mdfe-eco2,exceptions,19
+mdfe-eco2,hold_slack_ns,0.069173
+mdfe-eco2,max_delays_ns,67.8125
+mdfe-eco2,period_ns,7.8125
+mdfe-eco2,power_mw,107.828
+mdfe-eco2,setup_slack_ns,0.575936
+mdfe-eco2,synth_cells,88503
+mdfe-eco2,timed_endpoints,80425
+mdfe-eco2,wire_length_um,7.26204e+06
