@@ -441,9 +441,9 @@ complete. Writes to ``STATUS`` are never held for the copy.
        other bits of the copy zero.
 
 The copy's ``weights_invalid`` bit resets to 1, as the core's own flag does, so a read of the cleared
-copy shows the core's reset state in every bit (bit 6 of ``STATUS``). Bits 0, 1 and 8 belong to the register domain and are live in
-every state. Every read therefore shows either a copy taken after the last reset of either domain,
-or, with ``core_reset`` set, the core's reset values.
+copy shows the core's reset state in every bit (bit 6 of ``STATUS``). Bits 0, 1 and 8 belong to the
+register domain and are live in every state. Every read therefore shows either a copy taken after
+the last reset of either domain, or, with ``core_reset`` set, the core's reset values.
 
 For example, when ``rst_n`` falls, ``u_regs.u_reset_sync_core_seen`` drops ``core_seen_rst_n`` at
 once. At the next ``reg_clk`` edge ``core_reset_q`` is set, and at the edge after it the status
