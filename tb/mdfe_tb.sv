@@ -1627,6 +1627,7 @@ module mdfe_tb;
       "corners": test_corners();
       "pauses": test_pauses();
       "sweep": test_sweep();
+      "reset_reads": test_reset_reads();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $fatal(1, "unknown test");
@@ -2619,5 +2620,7 @@ module mdfe_tb;
     void'(push_cube(STYLE_DOPPLER));
     wait_outputs_done();
   endtask
+
+`include "mdfe_reset_reads.svh"
 
 endmodule
