@@ -50,7 +50,9 @@
       "tb/mdfe_model_check.sv",
       "tb/mdfe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -61,7 +63,7 @@
       "+test=regs +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_reg +seed=6",
-      "+test=reset_order+reset_both +seed=7",
+      "+test=reset_reads+reset_order+reset_both +seed=7",
       "+test=readout +seed=8",
       "+test=bist +seed=9",
       "+test=malformed +seed=10",

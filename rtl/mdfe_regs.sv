@@ -87,7 +87,19 @@ module mdfe_regs #(
     .rst_n_out (core_seen_rst_n)
   );
 
-  assign status_copy_rst_n = reg_domain_rst_n & core_seen_rst_n;
+  // The status copy, its valid flag and the flag suppression are reset by reg_rst_n, asynchronously, and
+  // by the core reset as the register domain sees it, synchronously: the synchronizer's data input is
+  // that view of the core reset, so the copy is cleared two reg_clk edges after core_seen_rst_n falls and
+  // never in the middle of a cycle. In test mode both reset pins reset it, as before (specification,
+  // section "Reset scheme").
+  mdfe_reset_sync_clear u_reset_sync_status (
+    .clk        (reg_clk),
+    .rst_n_in   (reg_rst_n),
+    .clear_n    (core_seen_rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (reg_rst_n & rst_n),
+    .rst_n_out  (status_copy_rst_n)
+  );
 
   // The core reset asserts without regard to reg_clk, so it is sampled once here and every
   // decision below uses this flop.
@@ -154,6 +166,7 @@ module mdfe_regs #(
   logic       crossing_end;
   logic       shadow_write;
   logic       load_defaults;
+  logic       status_read_hold;
 
   assign command_busy   = cmd_req_q | cmd_ack_sync;
   assign apply_busy     = command_busy & cmd_command_q[0];
@@ -162,7 +175,8 @@ module mdfe_regs #(
 
   // The request seen in the cycle after an acknowledge is the one just completed
   assign access_open    = request_q & ~reg_ack_q & ~ack_prev_q & ~cmd_req_q;
-  assign access_hold    = (config_write & apply_busy) | (crossing_write & ~core_reset_q & command_busy);
+  assign access_hold    = (config_write & apply_busy) | (crossing_write & ~core_reset_q & command_busy)
+                        | status_read_hold;
   assign access_fire    = access_open & ~access_hold;
   assign crossing_start = access_fire & crossing_write & ~core_reset_q;
   assign crossing_end   = cmd_req_q & (core_reset_q | cmd_ack_sync);
@@ -330,13 +344,30 @@ module mdfe_regs #(
     .gated_clk (status_copy_clk)
   );
 
+  // weights_invalid resets to 1 here as in the core, so a read of the cleared copy shows it set
   always_ff @(posedge status_copy_clk or negedge status_copy_rst_n) begin
     if (!status_copy_rst_n) begin
-      status_copy_q <= '0;
+      status_copy_q <= 27'h0000010;
     end else begin
       status_copy_q <= status_data_q;
     end
   end
+
+  // The copy is valid from the first status copy after its reset. A STATUS read waits for it while the
+  // core is seen out of reset; while the core is seen in reset, a read waits until the copy has been
+  // cleared. Every read thus shows either a copy taken after the last reset, or the core's reset values
+  // with core_reset set (specification, section "Register port").
+  logic status_valid_q;
+
+  always_ff @(posedge status_copy_clk or negedge status_copy_rst_n) begin
+    if (!status_copy_rst_n) begin
+      status_valid_q <= 1'b0;
+    end else begin
+      status_valid_q <= 1'b1;
+    end
+  end
+
+  assign status_read_hold = ~write_q & is_status & (core_reset_q ? status_copy_rst_n : ~status_valid_q);
 
   // Sticky flags just cleared in the core may still be set in the first status copy that
   // follows, so they are masked until the second copy after the clear arrives.
