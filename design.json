@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.944,
+      "target_ns": 6.944
     },
     {
       "port": "reg_clk",
@@ -57,18 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=stalls +seed=2",
-      "+test=weights +seed=3",
-      "+test=regs +seed=4",
-      "+test=reset_core +seed=5",
-      "+test=reset_reg +seed=6",
-      "+test=reset_reads+reset_order+reset_both +seed=7",
-      "+test=readout +seed=8",
-      "+test=bist +seed=9",
-      "+test=malformed +seed=10",
-      "+test=corners +seed=11",
-      "+test=sweep +seed=12"
+      "+test=workload +seed=1 +period_ns=6.944",
+      "+test=stalls +seed=2 +period_ns=6.944",
+      "+test=weights +seed=3 +period_ns=6.944",
+      "+test=regs +seed=4 +period_ns=6.944",
+      "+test=reset_core +seed=5 +period_ns=6.944",
+      "+test=reset_reg +seed=6 +period_ns=6.944",
+      "+test=reset_reads+reset_order+reset_both +seed=7 +period_ns=6.944",
+      "+test=readout +seed=8 +period_ns=6.944",
+      "+test=bist +seed=9 +period_ns=6.944",
+      "+test=malformed +seed=10 +period_ns=6.944",
+      "+test=corners +seed=11 +period_ns=6.944",
+      "+test=sweep +seed=12 +period_ns=6.944"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,8 +3,8 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name clk -period 7.8125 [get_ports clk]
-set_clock_uncertainty -setup 0.234375 [get_clocks clk]
+create_clock -name clk -period 6.944 [get_ports clk]
+set_clock_uncertainty -setup 0.20832 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
@@ -54,11 +54,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports m_axis_tready]
 set_input_delay -clock clk 0.0 [get_ports {rst_n bist_start}]
 # Bound rst_n and bist_start to one clk period from the pin. rst_n is released through the core reset synchroniser and bist_start
 # is a level taken by a two-flop synchroniser, so the bound only keeps each within a cycle of its first stage.
-set_max_delay -ignore_clock_latency 7.8125 -from [get_ports {rst_n bist_start}]
+set_max_delay -ignore_clock_latency 6.944 -from [get_ports {rst_n bist_start}]
 # Drop hold and removal on them, since an asynchronous edge has no fixed relation to clk.
 set_false_path -hold -from [get_ports {rst_n bist_start}]
 # Bound bist_done and bist_fail to one clk period. They are static levels from clk registers and are read long after they settle.
-set_max_delay -ignore_clock_latency 7.8125 -to [get_ports {bist_done bist_fail}]
+set_max_delay -ignore_clock_latency 6.944 -to [get_ports {bist_done bist_fail}]
 
 # reg_clk: register port
 set outside [at_mean_arrival reg_clk]
@@ -81,15 +81,15 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Between reg_clk and clk
 # Bound reg_clk to clk at one clk period. These paths are handshake requests into two-flop synchronisers, and address and write
 # data that stay still while the request crosses. At this bound the data settles a full clk cycle before the synchronised request can enable its capture.
-set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.944 -from [get_clocks reg_clk] -to [get_clocks clk]
 # Drop hold between the two clocks, which have no fixed phase.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Bound clk to reg_clk at one clk period, the faster clock. These paths are the acknowledge into a two-flop synchroniser and
 # the held read data, which then settles well before the two reg_clk edges that the acknowledge takes to pass.
-set_max_delay -ignore_clock_latency 7.8125 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 6.944 -from [get_clocks clk] -to [get_clocks reg_clk]
 # Drop hold between the two clocks, which have no fixed phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Scan outputs
 # Bound scan_out to one clk period. In operation it only follows the last flop of each chain, which nothing outside reads.
-set_max_delay -ignore_clock_latency 7.8125 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency 6.944 -to [get_ports scan_out*]

@@ -1,7 +1,7 @@
 // Four-state reset check of the gate-level netlist
 `timescale 1ns/1ps
 module mdfe_reset_x_tb;
-  localparam real CLK_PERIOD_NS = 7.8125;
+  localparam real CLK_PERIOD_NS = 6.944;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS = 3.3;
   localparam real RESET_NS = 160.0;

@@ -1,6 +1,6 @@
-# Sign-off configuration of mdfe; limits come from the specification's locked file
+# Sign-off configuration of mdfe, RTL revision 2.0 at the 144 MHz speed grade; limits come from the specification's locked file
 
-include = ["signoff/mdfe.limits.toml", "signoff/power_sources.toml", "signoff/mdfe.common.toml"]
+include = ["signoff/mdfe-144.limits.toml", "signoff/power_sources.toml", "signoff/mdfe.common.toml"]
 design = "design.json"
 patience = 4
 
