@@ -1,5 +1,5 @@
-# Lockstep bench: every bench run with the RTL of release 1.0 beside the design, comparing the outputs of
-# every unit instance of the top in every half cycle
+# Lockstep bench: every bench run with the RTL of release 1.0, its register port with the status fixes of 1.2 and 1.3,
+# beside the design, comparing the outputs of every unit instance of the top in every half cycle
 
 ifeq ($(value simulate_bench),)
 $(error make/lockstep.mk runs the bench with simulate_bench from tools/tools.mk)
@@ -71,11 +71,36 @@ record-timing-fails: $(RTL_FILES) $(BENCH_FILES) $(GATE_MODELS) tests/cases/reco
 	grep -q 'record word 0 (zone 0) left' $(LOCKSTEP)-timing/run.log || { echo "no record timing error"; exit 1; }
 	echo "record timing check stopped the damaged copy, as it must"
 
-# The reference copy in tests/lockstep, generated from the release's tag
+# A copy of the RTL without the status read fix of release 1.3 must fail the main bench's reset_reads run at the first
+# read after a register reset, which then shows zeros where the core holds its flags
+RESET_READS_RUN := $(shell python3 -c "import json; print(' '.join(p for p in json.load(open('design.json'))['bench']['plusargs'] \
+    if 'reset_reads' in p.split()[0]))")
+.PHONY: reset-reads-fails
+reset-reads-fails: $(RTL_FILES) $(BENCH_FILES) $(GATE_MODELS) tests/cases/reset_reads_damage.patch
+	test -n "$(RESET_READS_RUN)" || { echo "no bench run of reset_reads in design.json"; exit 1; }
+	rm -rf $(LOCKSTEP)-reads
+	mkdir -p $(LOCKSTEP)-reads/rtl
+	cp $(RTL_FILES) $(LOCKSTEP)-reads/rtl/
+	patch -s -p1 -F0 --no-backup-if-mismatch -d $(LOCKSTEP)-reads < tests/cases/reset_reads_damage.patch
+	$(call simulate_bench,$(BENCH_FILES) $(GATE_MODELS) $(addprefix $(LOCKSTEP)-reads/,$(RTL_FILES)) \
+	    $(RESET_READS_RUN) $(BENCH_PERIOD)) > $(LOCKSTEP)-reads/run.log 2>&1 \
+	    && { echo "reset_reads run passed without the status read fix"; exit 1; } || true
+	grep -q '^BENCH FAIL' $(LOCKSTEP)-reads/run.log || { echo "no bench verdict"; exit 1; }
+	grep -m1 'reg_rst_n alone 0, first read: STATUS 00000000 with core_reset 0' $(LOCKSTEP)-reads/run.log \
+	    || { echo "no wrong first read after a register reset"; exit 1; }
+	echo "reset_reads run failed without the status read fix, as it must"
+
+# The reference copy in tests/lockstep, generated from the commit of release 1.0 (tags are not always carried along)
+# with the status fixes of releases 1.2 and 1.3 applied as released. RTL revision 2.0 changes the STATUS reads on
+# purpose, and against plain 1.0 the reset_reads run differs at reg_ack and reg_rdata of u_regs and the top. Leaving
+# those out would take every register read out of the comparison, so the reference takes the fixes instead. Its
+# mdfe_regs and mdfe_reset_sync then equal those of 2.0, every other unit is 1.0's, and u_regs is compared in full.
+LOCKSTEP_RELEASE := 1501f75
+LOCKSTEP_PATCHES := eco/eco1_status_reset.patch eco/eco2_status_reads.patch
 .PHONY: lockstep-reference
 lockstep-reference:
 	rm -rf $(LOCKSTEP)/reference
 	mkdir -p $(LOCKSTEP)/reference
-	git archive v1.0 rtl | tar -x -C $(LOCKSTEP)/reference
+	git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(LOCKSTEP)/reference
 	python3 -B scripts/lockstep_reference.py --reference $(LOCKSTEP)/reference/rtl --files $(notdir $(RTL_FILES)) \
-	    --out tests/lockstep
+	    $(addprefix --patch ,$(LOCKSTEP_PATCHES)) --out tests/lockstep
