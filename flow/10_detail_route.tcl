@@ -23,10 +23,10 @@ read_corner_parasitics $build/10_detail_route.spef
 source flow/macro_clocks.tcl
 set macro_buffers [lmap macro $macros {string cat clk_macro_ [lindex $macro 0]}]
 unset_dont_touch $macro_buffers
-set register_mean [mean_clock_arrival clk slow]
 global_route -start_incremental
 foreach macro $macros {
     set label [lindex $macro 0]
+    set register_mean [read_register_mean $label slow]
     set lead [size_macro_clock $label [$block findInst clk_macro_$label] $register_mean]
     if {$lead < [lindex $macro_clock_window 0] || $lead > [lindex $macro_clock_window 1]} {
         puts [format "%s: lead %.3f ns stays outside %s" $label $lead $macro_clock_window]

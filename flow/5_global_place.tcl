@@ -4,7 +4,7 @@ source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/4_pdn.odb
+read_db $build/4_spares.odb
 source flow/timing_setup.tcl
 
 # Fences, after the scan swap, which makes new flops

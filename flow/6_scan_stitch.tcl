@@ -118,8 +118,13 @@ proc prune {net} {
 # Scan flops by clock
 array set domain {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_cell} {
+    set cell [[$inst getMaster] getName]
+    if {$cell ni [concat [list $scan_cell] $spare_scan_cells]} {
         continue
+    }
+    # A spare flop's output only feeds the next flop of its chain
+    if {$cell in $spare_scan_cells && [[$inst findITerm Q] getNet] eq "NULL"} {
+        [$inst findITerm Q] connect [odb::dbNet_create $block "[$inst getName]_q"]
     }
     set clock [clock_port [[$inst findITerm CLK] getNet]]
     set box [$inst getBBox]
@@ -132,13 +137,49 @@ foreach clock [array names domain] {
     }
 }
 
-# Chains: bands of equal count from south to north, each east along its lower half and back west along its upper half
+# Flops in the memory channels, by fence. A band's chain that ran through a channel entered and left it at every
+# turn, and at the channel's closed end it turned round the macro through the die margin, which overflowed there.
+set core [$block getCoreArea]
+set fences {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set mouth [expr {[$box xMin] <= [$core xMin] ? $x1 : $x0}]
+        lappend fences [list [$region getName] $x0 [expr {[$box yMin] / double($dbu)}] $x1 [expr {[$box yMax] / double($dbu)}] $mouth]
+    }
+}
+proc fence_at {x y} {
+    global fences
+    foreach fence $fences {
+        lassign $fence name x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Chains: bands of equal count from south to north, each east along its lower half and back west along its upper
+# half. The flops of a channel then join the chain that passes nearest its mouth, in along the channel's lower half
+# and out along its upper half.
 set chains {}
 foreach {clock count} $scan_clocks {
     if {![info exists domain($clock)] || [llength $domain($clock)] < 2 * $count} {
         error "too few scan flops on $clock for $count chains"
     }
-    set flops [lsort -real -index 2 [lsort -real -index 1 $domain($clock)]]
+    set open_flops {}
+    array unset channel
+    foreach entry $domain($clock) {
+        set fence [fence_at [lindex $entry 1] [lindex $entry 2]]
+        if {$fence eq ""} {
+            lappend open_flops $entry
+        } else {
+            lappend channel($fence) $entry
+        }
+    }
+    set first_chain [expr {[llength $chains] / 2}]
+    set flops [lsort -real -index 2 [lsort -real -index 1 $open_flops]]
     set total [llength $flops]
     for {set band 0} {$band < $count} {incr band} {
         set first [expr {$band * $total / $count}]
@@ -154,6 +195,43 @@ foreach {clock count} $scan_clocks {
         }
         set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
         lappend chains $clock $chain
+    }
+
+    foreach fence $fences {
+        lassign $fence name x0 y0 x1 y1 mouth
+        if {![info exists channel($name)]} {
+            continue
+        }
+        set middle [expr {($y0 + $y1) / 2.0}]
+        set inward {}
+        set outward {}
+        foreach entry $channel($name) {
+            set depth [expr {abs([lindex $entry 1] - $mouth)}]
+            if {[lindex $entry 2] < $middle} {
+                lappend inward [list [lindex $entry 0] $depth]
+            } else {
+                lappend outward [list [lindex $entry 0] $depth]
+            }
+        }
+        set run [concat [lmap entry [lsort -real -index 1 $inward] {lindex $entry 0}] \
+            [lmap entry [lsort -real -decreasing -index 1 $outward] {lindex $entry 0}]]
+
+        # The chain flop nearest the mouth, never a chain's last
+        set best ""
+        for {set index [expr {2 * $first_chain + 1}]} {$index < [llength $chains]} {incr index 2} {
+            set chain [lindex $chains $index]
+            for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+                set box [[lindex $chain $position] getBBox]
+                set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $mouth) + \
+                    abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $middle)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list $index $position $distance]
+                }
+            }
+        }
+        lassign $best index position
+        lset chains $index [linsert [lindex $chains $index] [expr {$position + 1}] {*}$run]
+        puts "$name: [llength $run] flops on $clock into chain [expr {$index / 2}]"
     }
 }
 

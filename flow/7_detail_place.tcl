@@ -20,6 +20,10 @@ repair_design
 # Setup only: hold is repaired once the clock tree is built
 repair_timing -setup
 
+# Setup repair removes and rebuilds buffers, and at 144 MHz it left nets over their slew limit (a stall
+# branch to two memory enables at 6 ns), so the limits are repaired once more
+repair_design
+
 join_fences
 detailed_placement
 check_placement -verbose

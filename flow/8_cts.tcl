@@ -41,77 +41,232 @@ proc split_groups {items count} {
         [split_groups [lrange $sorted $cut end] [expr {$count - $first_count}]]]
 }
 
-# Scan enable tree
-# Repair left scan_en as chains of buffers and inverters up to 30 deep. They are taken out, and a tree of the
-# Liberty fanout is built by place, from the flops up to one buffer at the port.
-set enable_net [[$block findBTerm $scan_enable] getNet]
-set repeaters {}
-set sinks {}
-set frontier [list $enable_net 0]
-while {[llength $frontier]} {
-    set next {}
-    foreach {net inversions} $frontier {
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
-                set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
-                lappend repeaters $inst $output
-                lappend next $output [expr {$inversions + ($kind eq "inv")}]
-            } elseif {$inversions % 2} {
-                error "[$inst getName] takes $scan_enable inverted"
-            } else {
-                lappend sinks $iterm
+# Placed buffer trees
+# Repair left scan_en, the resets and the BIST's broadcast nets as chains of buffers and inverters up to 30 deep
+# (at 144 MHz the reset from rst_n took 5.9 ns to the far registers and the BIST data 7.2 ns to W1). Their
+# repeaters are taken out, and a tree of the Liberty fanout is built by place, from the loads up to one buffer at
+# the driver. Loads that took the net inverted hang on a tree of their own behind one inverter at the driver.
+proc rebuild_tree {net name cells fanout {by_wrapper 0}} {
+    global block db
+    set repeaters {}
+    set sinks {0 {} 1 {}}
+    set frontier [list $net 0]
+    while {[llength $frontier]} {
+        set next {}
+        foreach {from inversions} $frontier {
+            foreach iterm [$from getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {![$inst isDoNotTouch] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+                    set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+                    lappend repeaters $inst $output
+                    lappend next $output [expr {($inversions + ($kind eq "inv")) % 2}]
+                } else {
+                    dict lappend sinks $inversions $iterm
+                }
             }
         }
+        set frontier $next
     }
-    set frontier $next
-}
-foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $enable_net
-}
-foreach {inst output} $repeaters {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-puts "$scan_enable: [expr {[llength $repeaters] / 2}] repeaters removed, [llength $sinks] loads"
+    foreach {inst output} $repeaters {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
 
-set loads [lmap iterm $sinks {concat $iterm [centre [$iterm getInst]]}]
-set enable_tree [list $scan_enable]
-set level 0
-while {[llength $loads] > 1} {
-    set cell [lindex $scan_enable_cells [expr {min($level, [llength $scan_enable_cells] - 1)}]]
-    set master [$db findMaster $cell]
-    incr level
-    set groups [split_groups $loads [expr {([llength $loads] + $scan_enable_fanout - 1) / $scan_enable_fanout}]]
-    set loads {}
-    set index 0
-    foreach group $groups {
-        set name "${scan_enable}_level${level}_$index"
-        set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-        set net [odb::dbNet_create $block $name]
-        lappend enable_tree "${name}_buffer" $name
-        [$buffer findITerm A] connect $enable_net
-        [$buffer findITerm X] connect $net
-        foreach item $group {
-            [lindex $item 0] disconnect
-            [lindex $item 0] connect $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-        place_at $buffer $x $y
-        lappend loads [list [$buffer findITerm A] $x $y]
-        incr index
     }
-    puts "$scan_enable level $level: [llength $groups] $cell"
+    if {$driver eq ""} {
+        set root_place [centre [lindex [$net getBTerms] 0]]
+    } else {
+        set root_place [centre $driver]
+    }
+
+    set tree {}
+    foreach inversions {0 1} {
+        set group_sinks [dict get $sinks $inversions]
+        if {![llength $group_sinks]} {
+            continue
+        }
+        set root $net
+        set tag [expr {$inversions ? "${name}_inverted" : $name}]
+        if {$inversions} {
+            set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_4] "${name}_invert"]
+            set root [odb::dbNet_create $block "${name}_inverted"]
+            [$inverter findITerm A] connect $net
+            [$inverter findITerm Y] connect $root
+            place_at $inverter {*}$root_place
+            lappend tree "${name}_invert" "${name}_inverted"
+        }
+        foreach iterm $group_sinks {
+            $iterm disconnect
+            $iterm connect $root
+        }
+        set loads [lmap iterm $group_sinks {concat $iterm [centre [$iterm getInst]]}]
+        set level 0
+
+        # Loads in a memory wrapper first meet in one buffer beside that wrapper, and the driver gets a buffer
+        # of its own, so that no weak gate drives a wire across the die
+        if {$by_wrapper} {
+            set wrapper_loads [dict create]
+            set other_loads {}
+            foreach item $loads {
+                if {[regexp $::memory_wrapper_pattern [string map {\\ {}} [[[lindex $item 0] getInst] getName]] wrapper]} {
+                    dict lappend wrapper_loads $wrapper $item
+                } else {
+                    lappend other_loads $item
+                }
+            }
+            set loads $other_loads
+            set master [$db findMaster [lindex $cells 1]]
+            dict for {wrapper items} $wrapper_loads {
+                set groups [split_groups $items [expr {([llength $items] + $fanout - 1) / $fanout}]]
+                set index 0
+                set local {}
+                foreach group $groups {
+                    set branch ${tag}_${wrapper}_$index
+                    set buffer [odb::dbInst_create $block $master "${branch}_buffer"]
+                    set branch_net [odb::dbNet_create $block $branch]
+                    lappend tree "${branch}_buffer" $branch
+                    [$buffer findITerm A] connect $root
+                    [$buffer findITerm X] connect $branch_net
+                    foreach item $group {
+                        [lindex $item 0] disconnect
+                        [lindex $item 0] connect $branch_net
+                    }
+                    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+                    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+                    place_at $buffer $x $y
+                    lappend loads [list [$buffer findITerm A] $x $y]
+                    incr index
+                }
+            }
+            set driver_buffer [odb::dbInst_create $block [$db findMaster [lindex $cells end]] "${tag}_drive_buffer"]
+            set driven [odb::dbNet_create $block "${tag}_drive"]
+            lappend tree "${tag}_drive_buffer" "${tag}_drive"
+            foreach item $loads {
+                [lindex $item 0] disconnect
+                [lindex $item 0] connect $driven
+            }
+            [$driver_buffer findITerm A] connect $root
+            [$driver_buffer findITerm X] connect $driven
+            place_at $driver_buffer {*}$root_place
+            set root $driven
+        }
+        while {[llength $loads] > $fanout} {
+            set master [$db findMaster [lindex $cells [expr {min($level, [llength $cells] - 1)}]]]
+            incr level
+            set groups [split_groups $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]]
+            set loads {}
+            set index 0
+            foreach group $groups {
+                set branch ${tag}_level${level}_$index
+                set buffer [odb::dbInst_create $block $master "${branch}_buffer"]
+                set branch_net [odb::dbNet_create $block $branch]
+                lappend tree "${branch}_buffer" $branch
+                [$buffer findITerm A] connect $root
+                [$buffer findITerm X] connect $branch_net
+                foreach item $group {
+                    [lindex $item 0] disconnect
+                    [lindex $item 0] connect $branch_net
+                }
+                set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+                set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+                place_at $buffer $x $y
+                lappend loads [list [$buffer findITerm A] $x $y]
+                incr index
+            }
+        }
+        puts [format "%s%s: %d loads, %d levels" $name [expr {$inversions ? " inverted" : ""}] [llength $group_sinks] $level]
+    }
+    puts "$name: [expr {[llength $repeaters] / 2}] repeaters removed"
+    return $tree
 }
 
-# Repair would rebuffer and shrink the tree again, as it sees no timing on scan_en, so the tree is left alone.
+# Scan enable
+# Repair would rebuffer and shrink this tree again, as it sees no timing on scan_en, so the tree is left alone.
 # Its cells drive well under their Liberty limits.
-set_dont_touch $enable_tree
+set enable_tree [rebuild_tree [[$block findBTerm $scan_enable] getNet] $scan_enable $scan_enable_cells $scan_enable_fanout]
+set_dont_touch [lmap {inst net} $enable_tree {set inst}]
+
+# Resets: the nets that reach the reset and set pins of the most registers through repeaters, each to its root
+array set reset_loads {}
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [regexp $spare_pattern [$inst getName]]} {
+            continue
+        }
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set source ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set source [$driver getInst]
+                }
+            }
+            if {$source eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]]} {
+                break
+            }
+            set net [[$source findITerm A] getNet]
+        }
+        incr reset_loads([$net getName])
+    }
+}
+foreach root [array names reset_loads] {
+    if {$reset_loads($root) >= $tree_min_loads} {
+        rebuild_tree [$block findNet $root] "reset_tree_[llength [array names reset_done]]" $tree_cells $tree_fanout
+        set reset_done($root) 1
+    }
+}
+
+# Nets into two or more memory wrappers: the stall's enables, shared addresses and the BIST's drive registers,
+# each traced to its root through repeaters. The BIST data took 7.2 ns to W1 through a chain of repair buffers. At 144 MHz repair left a history write enable from the frame-end
+# unit as one small gate driving a wire to both south corners (2.4 ns slew, 1.35 ns short).
+set wrapper_roots [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp $memory_wrapper_pattern [string map {\\ {}} [$inst getName]] wrapper] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set source ""
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set source [$driver getInst]
+                }
+            }
+            if {$source eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$source getMaster] getName]] || [$source isDoNotTouch]} {
+                break
+            }
+            set net [[$source findITerm A] getNet]
+        }
+        if {$source ne "" && [regexp $memory_wrapper_pattern [string map {\\ {}} [$source getName]] from]
+                && $from eq $wrapper} {
+            continue
+        }
+        dict set wrapper_roots [$net getName] $wrapper 1
+    }
+}
+set rebuilt 0
+dict for {root wrappers} $wrapper_roots {
+    # A root that an earlier tree took as one of its repeaters' nets is gone
+    set net [$block findNet $root]
+    if {$net eq "NULL" || [dict size $wrappers] < 2 || [info exists reset_done($root)] || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+            || [$net getName] eq $scan_enable || [llength [$net getBTerms]]} {
+        continue
+    }
+    rebuild_tree $net "memory_tree_$rebuilt" $tree_cells $tree_fanout 1
+    incr rebuilt
+}
+puts "$rebuilt nets into two or more memory wrappers rebuilt"
 
 # Macro clock pins off clk
 # The SRAM read path needs the macros clocked ahead of the registers. The tree builder ignores set_clock_latency
@@ -275,8 +430,8 @@ foreach {label clock_pins} $macro_clocks {
 }
 
 set taps [clock_taps]
-set register_mean [mean_clock_arrival clk slow]
 foreach {label buffer} $macro_buffers {
+    set register_mean [read_register_mean $label slow]
     set lead [hang_macro_clock $label $buffer $taps $register_mean [expr {$macro_clock_lead + $macro_clock_headroom}]]
     # Behind the unit gates the registers are clocked later, and near some macros every tap of the free tree is
     # then too early. A slower cell makes up the lead there.

@@ -1,7 +1,12 @@
 # Clock arrivals and the macro clock taps, for the stages from the clock tree on and their reports
 # Each macro's clock pins hang on one buffer beside them. The buffer is fed from the net of the clk tree whose
-# arrival puts the pins ahead of the registers' mean arrival at the slow corner, and its cell trims the lead once
-# the clock wires are routed.
+# arrival puts the pins ahead of the mean arrival at the macro's own read registers at the slow corner, and its cell
+# trims the lead once the clock wires are routed. A tap net feeds one macro buffer at most: four long branches on
+# one tap slowed it by up to 0.6 ns between the tree and the global route.
+
+if {![info exists ::macro_taps_used]} {
+    set ::macro_taps_used [dict create]
+}
 
 # Rising clock arrival at a pin, midway between early and late, as the port budgets count it
 proc clock_arrival {pin corner {clock clk}} {
@@ -10,6 +15,27 @@ proc clock_arrival {pin corner {clock clk}} {
         error "no rising $clock arrival at $pin"
     }
     return [expr {($early + $late) / 2.0}]
+}
+
+# Mean clock arrival at a macro's read registers, against which its lead is set
+proc read_register_mean {label corner} {
+    global macros
+    if {![info exists ::read_register_pins($label)]} {
+        set wrapper [lindex [lsearch -inline -index 0 $macros $label] 1]
+        set pins {}
+        foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+            set name [get_full_name $pin]
+            if {[string first "$wrapper.rdata" [string map {\\ {}} $name]] == 0} {
+                lappend pins $name
+            }
+        }
+        if {![llength $pins]} {
+            error "$label: no read registers of $wrapper"
+        }
+        set ::read_register_pins($label) $pins
+    }
+    set arrivals [lmap pin $::read_register_pins($label) {clock_arrival $pin $corner}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 # Mean place of a net's loads
@@ -145,7 +171,7 @@ proc hang_macro_clock {label buffer taps register_mean aim} {
         set best ""
         foreach entry $open_taps {
             lassign $entry tap distance arrival
-            if {$distance > $macro_tap_reach || [dict exists $tried $tap]} {
+            if {$distance > $macro_tap_reach || [dict exists $tried $tap] || [dict exists $::macro_taps_used $tap]} {
                 continue
             }
             set cost [expr {abs($arrival - $wanted) + $distance * 1e-4}]
@@ -181,6 +207,7 @@ proc hang_macro_clock {label buffer taps register_mean aim} {
         $input connect $tap
         estimate_parasitics -placement
     }
+    dict set ::macro_taps_used $tap $label
     puts [format "%s: on %s, lead %.3f ns" $label [$tap getName] $lead]
     return $lead
 }

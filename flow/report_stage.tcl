@@ -41,12 +41,15 @@ foreach clock {clk reg_clk} {
     }
 }
 
-# Macro clock pins against the registers' mean
+# Macro clock pins against the registers' mean, and against the macro's own read registers
 puts $report ""
-puts $report [format "%-4s %-28s %-12s %9s %9s %9s %9s" macro instance pin "slow ns" "lead ns" "fast ns" "lead ns"]
+puts $report [format "%-4s %-28s %-12s %9s %9s %9s %9s %9s %9s" macro instance pin "slow ns" "lead ns" "fast ns" "lead ns" \
+    "read slow" "read fast"]
 set block [ord::get_db_block]
 foreach macro $macros {
     lassign $macro label wrapper
+    set read_slow [read_register_mean $label slow]
+    set read_fast [read_register_mean $label fast]
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock] || ![regexp "(^|\[./\])$wrapper\[./\]$macro_leaf\$" [$inst getName]]} {
             continue
@@ -59,8 +62,9 @@ foreach macro $macros {
             set pin "[$inst getName]/$pin_name"
             set slow [clock_arrival $pin slow]
             set fast [clock_arrival $pin fast]
-            puts $report [format "%-4s %-28s %-12s %9.3f %9.3f %9.3f %9.3f" $label [$inst getName] $pin_name $slow \
-                [expr {$mean(clk,slow) - $slow}] $fast [expr {$mean(clk,fast) - $fast}]]
+            puts $report [format "%-4s %-28s %-12s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $label [$inst getName] $pin_name \
+                $slow [expr {$mean(clk,slow) - $slow}] $fast [expr {$mean(clk,fast) - $fast}] \
+                [expr {$read_slow - $slow}] [expr {$read_fast - $fast}]]
         }
     }
 }

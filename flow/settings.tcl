@@ -112,6 +112,31 @@ set scan_out scan_out
 set scan_clocks {clk 15 reg_clk 1}
 set synchronizer_pattern {(^|[./])u_(reset_)?sync_[^./]*[./]stage_q}
 
+# Spare cells: a cluster on a square grid of this pitch, so that no register lies much over 150 um from one,
+# and a grid point within the merge distance of another dropped
+set spare_pitch 200.0
+set spare_merge 60.0
+set spare_reach 150.0
+set spare_row_inset 12.0
+set spare_pattern {^spare_[0-9]+_}
+set spare_tie_fanout 7
+set spare_cells {
+    inv1 sg13g2_inv_1
+    inv2 sg13g2_inv_2
+    inv3 sg13g2_inv_1
+    buf1 sg13g2_buf_2
+    buf2 sg13g2_buf_2
+    nand2 sg13g2_nand2_1
+    nor2 sg13g2_nor2_1
+    aoi21 sg13g2_a21oi_1
+    oai21 sg13g2_o21ai_1
+    mux1 sg13g2_mux2_1
+    mux2 sg13g2_mux2_1
+    flop sg13g2_sdfrbp_1
+    flopset sg13g2_sdfbbp_1
+}
+set spare_scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfbbp_1}
+
 # Placement
 set place_density 0.70
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
@@ -137,9 +162,9 @@ set clock_side_reach 60.0
 # The tree aims at the lead plus a headroom, since routing moves the lead either way and the buffer, sized or made
 # a delay cell on the extracted routes, can only take lead away.
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
-set macro_clock_lead 0.4
+set macro_clock_lead 0.75
 set macro_clock_headroom 0.15
-set macro_clock_window {0.3 0.5}
+set macro_clock_window {0.55 0.9}
 set macro_clock_tolerance 0.03
 set macro_clock_cell sg13g2_buf_4
 set macro_clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
@@ -149,6 +174,13 @@ set macro_tap_reach 1200.0
 # Scan enable tree: buffers by level from the leaves up, the last repeated
 set scan_enable_fanout 8
 set scan_enable_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Reset trees and the trees of nets into two or more memory wrappers, built the same way: resets of at least this
+# many registers
+set tree_fanout 8
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_min_loads 64
+set memory_wrapper_pattern {^(u_(?:weight|prof|cov|hist)_mem_[0-9]+)[./]}
 
 # Timing repair
 # IHP's SRAMs need hold margin at the fast corner

@@ -1,1 +1,0 @@
-60d771bbbf3d6408d540265ff321d9fa5f131a1caf58b08ddfbc8d1edd40774b

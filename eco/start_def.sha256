@@ -1,1 +1,0 @@
-7a4d861feffd661556dc2822a4ee07ecfa4386ba694352c3a9d4d4473717938f
