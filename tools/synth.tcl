@@ -31,8 +31,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Cells grouped by module for the unit counts; logic is still optimised across
-set_keep_hierarchy -all -across
+# Cells grouped by module for the unit counts; logic is still optimised across, but for the memory wrappers.
+# Across their borders the equal enable and address logic of the six weight memories, and of the two history
+# memories, became one gate for all of them, whose wire spanned the die (a write enable at 2.4 ns slew, 1 ns
+# short at 144 MHz). With their borders kept, each wrapper has its own logic beside its macro.
+set_keep_hierarchy -all -across mdfe_sram_sp512x64 mdfe_sram_dp512x32
 
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
