@@ -63,7 +63,7 @@ RTL_FILES = $(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:sp
 .PHONY: cts global-route route gds
 
 synth: $(NETLIST)
-floorplan: $(BUILD)/4_pdn.odb
+floorplan: $(BUILD)/4_spares.odb
 place: $(BUILD)/7_detail_place.odb reports picture check-floorplan
 reports: $(BUILD)/reports/placed_timing.rpt
 picture: $(BUILD)/placement.png
@@ -99,7 +99,8 @@ $(eval $(call layout_stage,1_floorplan,$(NETLIST)))
 $(eval $(call layout_stage,2_macros_pins,$(BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,$(BUILD)/2_macros_pins.odb))
 $(eval $(call layout_stage,4_pdn,$(BUILD)/3_scan_swap.odb))
-$(eval $(call layout_stage,5_global_place,$(BUILD)/4_pdn.odb $(TIMING_FILES)))
+$(eval $(call layout_stage,4_spares,$(BUILD)/4_pdn.odb))
+$(eval $(call layout_stage,5_global_place,$(BUILD)/4_spares.odb $(TIMING_FILES)))
 $(eval $(call layout_stage,6_scan_stitch,$(BUILD)/5_global_place.odb))
 $(eval $(call layout_stage,7_detail_place,$(BUILD)/6_scan_stitch.odb flow/read_registers.tcl $(TIMING_FILES)))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_detail_place.odb $(CORNER_FILES) tools/tools.mk))
@@ -107,13 +108,8 @@ $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb $(CORNER_FILES)))
 $(eval $(call layout_stage,10_detail_route,$(BUILD)/9_global_route.odb $(CORNER_FILES) $(RCX_RULES) \
     tools/tools.mk tools/post_detail_route.tcl))
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_detail_route.odb $(CORNER_FILES) $(RCX_RULES)))
-# The routed layout of the flow, or, in the second make of an ECO (make/eco.mk), that of the ECO's last step
-FINAL_FROM ?=
-ifeq ($(FINAL_FROM),)
+# The routed layout
 $(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/11_eco.odb
-else
-$(BUILD)/final.def $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef: $(FINAL_FROM)
-endif
 
 # GDS: the routed DEF with the kit's cell and macro layouts
 GDS_INPUTS = scripts/merge_gds.py $(BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(GDS_FILES) \
@@ -173,7 +169,7 @@ check-routed-fails: $(BUILD)/final.odb | $(LOGS)
 	echo "check failed the damaged layout, as it must"
 
 # Routed timing of each mode against the pending list, then with broken constraints
-TIMING_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_PENDING=signoff/pending
+TIMING_CHECK = CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CHECK_PENDING=tb/pending
 MODES := func shift
 check-timing: $(addprefix check-timing-,$(MODES))
 
@@ -192,13 +188,13 @@ check-timing-fails: $(BUILD)/final.odb $(BUILD)/final.spef | $(LOGS)
 clean:
 	rm -rf $(BUILD)
 
-# Continuous integration: function checks of sign-off, the flow at full size as far as it reaches,
-# the early sign-off on the placed layout, and the floorplan check with its deliberate failure
-SIGNOFF_CONFIG := signoff/mdfe.toml
+# Continuous integration: function checks of sign-off, the project's bench checks, the flow at full size to
+# the GDS, the early sign-off on the placed layout, and the checks of the routed block, each beside its failure run
+SIGNOFF_CONFIG := signoff/mdfe-144.toml
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails mutant-proofs mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed \
-    eco eco-checks eco2 eco2-checks eco2-reads eco2-reads-fails record-timing-fails
+ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails record-timing-fails reset-reads-fails mutant-proofs \
+    mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed
 
 .PHONY: check-tools
 check-tools:
@@ -206,34 +202,23 @@ check-tools:
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Checks of the routed block, each beside its failure run
-ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x port-clocks risk-paths flop-coverage macro-loads \
-    congestion-picture
+ROUTED_CHECKS := check-routed check-timing equivalence scan-flush reset-x reset-structure port-clocks risk-paths \
+    flop-coverage macro-loads congestion-picture abstract-pins
 .PHONY: ci-routed
 ci-routed: $(ROUTED_CHECKS) $(addsuffix -fails,$(ROUTED_CHECKS))
 
-ci-function: eco-src eco2-src
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-function-eco1
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci-function-eco2
 
 ci-early: $(BUILD)/7_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
 
-# Whole sign-off of the routed blocks of releases 1.1, 1.2 and 1.3, after the project's own checks of all three;
-# SIGNOFF_ARGS=--record writes runs/signoff.csv. The three runs go one after the other, since the DRC of one run
-# alone peaks at about half of the machine's memory.
-ECO_SIGNOFF_CONFIG := signoff/mdfe-eco1.toml
-ECO2_SIGNOFF_CONFIG := signoff/mdfe-eco2.toml
+# Whole sign-off of the routed block after the project's own checks; SIGNOFF_ARGS=--record writes runs/signoff.csv
 .PHONY: signoff
-signoff: gds check-floorplan ci-routed views eco-gds eco-views eco-checks eco2-gds eco2-views eco2-checks eco2-reads \
-    eco2-reads-fails
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out build/signoff/mdfe $(SIGNOFF_ARGS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-eco1 $(SIGNOFF_ARGS)
-	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-eco2 $(SIGNOFF_ARGS)
+signoff: gds check-floorplan ci-routed views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/mdfe-144 $(SIGNOFF_ARGS)
 
 # Equivalence, gate-level simulation and port clock reports, after the paths above
 include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk \
     make/lockstep.mk
-ifeq ($(FINAL_FROM),)
-include make/eco.mk make/eco2.mk make/reset_structure.mk
-endif
+include make/reset_structure.mk

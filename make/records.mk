@@ -40,9 +40,8 @@ risk-paths-fails: $(RISK_INPUTS)
 # Flops on the scan chains and behind clock gates, by unit
 COVERAGE_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_sram/verilog/$(MACRO_SINGLE).v \
     $(KIT)/sg13g2_sram/verilog/$(MACRO_DUAL).v
-COVERAGE_INPUTS = scripts/report_flop_coverage.py scripts/trace_scan_chains.py flow/settings.tcl eco/settings.tcl $(COVERAGE_MODELS)
-COVERAGE = python3 -B scripts/report_flop_coverage.py --top $(DESIGN) --models $(COVERAGE_MODELS) --settings flow/settings.tcl \
-    --spare-settings eco/settings.tcl
+COVERAGE_INPUTS = scripts/report_flop_coverage.py scripts/trace_scan_chains.py flow/settings.tcl $(COVERAGE_MODELS)
+COVERAGE = python3 -B scripts/report_flop_coverage.py --top $(DESIGN) --models $(COVERAGE_MODELS) --settings flow/settings.tcl
 COVERAGE_BROKEN := $(RECORDS)/coverage_broken
 
 flop-coverage: $(RECORDS)/flop_coverage.passed
@@ -53,18 +52,24 @@ $(RECORDS)/flop_coverage.passed: $(BUILD)/final.v $(COVERAGE_INPUTS)
 	    | tee $(RECORDS)/flop_coverage.log
 	touch $@
 
-# A copy with the scan enable of the first flop tied low and the clock of the second tied low must fail on both
+# A copy with the scan enable of the first flop tied low and the clock of the second tied low must fail on both, and
+# so must the first spare flop with its clock tied low and the first spare flop with a set with its scan enable tied low
 flop-coverage-fails: $(BUILD)/final.v $(COVERAGE_INPUTS)
 	mkdir -p $(COVERAGE_BROKEN)
-	awk '/^ *sg13g2_sdfrbpq_1 / { flop++ } \
+	awk '/^ *sg13g2_sdfrbpq_1 / { flop++ } /^ *sg13g2_sdfrbp_1 spare_/ { spare++ } /^ *sg13g2_sdfbbp_1 spare_/ { spare_set++ } \
 	    flop == 1 && !enable && sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)") { enable = 1 } \
-	    flop == 2 && !clock && sub(/\.CLK\([^)]*\)/, ".CLK(1\047b0)") { clock = 1 } { print }' \
+	    flop == 2 && !clock && sub(/\.CLK\([^)]*\)/, ".CLK(1\047b0)") { clock = 1 } \
+	    spare == 1 && !spare_clock && sub(/\.CLK\([^)]*\)/, ".CLK(1\047b0)") { spare_clock = 1 } \
+	    spare_set == 1 && !spare_enable && sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)") { spare_enable = 1 } { print } \
+	    END { if (!enable || !clock || !spare_clock || !spare_enable) exit 1 }' \
 	    $< > $(COVERAGE_BROKEN)/final.v
-	! cmp -s $< $(COVERAGE_BROKEN)/final.v
 	if $(COVERAGE) --netlist $(COVERAGE_BROKEN)/final.v --report $(COVERAGE_BROKEN)/flop_coverage.rpt \
 	    --list $(COVERAGE_BROKEN)/flop_coverage_flops.txt > $(COVERAGE_BROKEN)/flop_coverage.log 2>&1; then \
-	    echo "flop coverage passed a netlist with a flop off its chain and a flop without a clock"; exit 1; fi
-	for line in '^FAIL .*: off the chains, unexplained' '^FAIL .*: not behind a clock gate, unexplained'; do \
+	    echo "flop coverage passed a netlist with flops off their chains and flops without a clock"; exit 1; fi
+	for line in '^FAIL [^ ]*: off the chains, unexplained (scan enable from ' \
+	    '^FAIL [^ ]*: not behind a clock gate, unexplained (clock from ' \
+	    '^FAIL spare_[0-9]*_flopset: off the chains, unexplained (unused spare, scan enable from ' \
+	    '^FAIL spare_[0-9]*_flop: not behind a clock gate, unexplained (unused spare, clock from '; do \
 	    grep -q "$$line" $(COVERAGE_BROKEN)/flop_coverage.log || { echo "no '$$line' on the damaged netlist"; exit 1; }; done
 	echo "flop coverage failed the damaged netlist, as it must"
 
@@ -96,3 +101,11 @@ congestion-picture-fails: $(CONGESTION_LAST) $(BUILD)/9_global_route.def scripts
 	    echo "congestion picture took a damaged report"; exit 1; fi
 	grep -q "^FAIL .*congestion_damaged.rpt:[0-9]*: cannot read 'comment: capacity is" $(RECORDS)/congestion_damaged.log
 	echo "congestion picture refused the damaged report, as it must"
+
+# Spare cells: their share of cells and area, and the register farthest from a cluster
+.PHONY: spare-report
+spare-report: $(BUILD)/reports/spares.rpt
+$(BUILD)/reports/spares.rpt: scripts/report_spares.py $(BUILD)/final.def flow/settings.tcl $(CELL_LEF) $(MACRO_LEFS)
+	python3 -B scripts/report_spares.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(MACRO_LEFS) --settings flow/settings.tcl \
+	    --report $@
+	cat $@

@@ -78,3 +78,31 @@ COMMITTED_VIEW_DIR ?= views
 views-update: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	mkdir -p $(COMMITTED_VIEW_DIR)
 	cp $^ $(COMMITTED_VIEW_DIR)/
+
+# The abstract keeps the outline and pins of release 1.3, whose abstract is copied in views/mdfe_v1.3.lef
+ABSTRACT_REFERENCE := views/mdfe_v1.3.lef
+ABSTRACT ?= $(VIEWS)/$(DESIGN).lef
+ABSTRACT_CHECK_DIR ?= $(VIEWS)/check
+ABSTRACT_CHECK := python3 -B scripts/check_abstract_pins.py --reference $(ABSTRACT_REFERENCE)
+
+.PHONY: abstract-pins abstract-pins-fails
+abstract-pins: $(ABSTRACT) $(ABSTRACT_REFERENCE) scripts/check_abstract_pins.py
+	mkdir -p $(ABSTRACT_CHECK_DIR)
+	$(ABSTRACT_CHECK) --abstract $(ABSTRACT) 2>&1 | tee $(ABSTRACT_CHECK_DIR)/abstract_pins.log
+
+# A copy with clk moved north by one database unit and scan_en on Metal2 must fail on exactly those two pins
+abstract-pins-fails: $(ABSTRACT) $(ABSTRACT_REFERENCE) scripts/check_abstract_pins.py
+	mkdir -p $(ABSTRACT_CHECK_DIR)
+	awk '$$1 == "DATABASE" && $$2 == "MICRONS" { unit = 1 / $$3 } \
+	    $$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	    pin == "clk" && $$1 == "RECT" && !moved { $$3 += unit; $$5 += unit; moved = 1 } \
+	    pin == "scan_en" && $$1 == "LAYER" && $$2 == "Metal3" && !relayered { $$2 = "Metal2"; relayered = 1 } \
+	    { print } END { if (!moved || !relayered) exit 1 }' CONVFMT=%.10g OFMT=%.10g \
+	    $(ABSTRACT) > $(ABSTRACT_CHECK_DIR)/damaged.lef
+	if $(ABSTRACT_CHECK) --abstract $(ABSTRACT_CHECK_DIR)/damaged.lef > $(ABSTRACT_CHECK_DIR)/abstract_pins_fails.log 2>&1; then \
+	    echo "abstract check passed a moved pin and a pin on another layer"; exit 1; fi
+	for line in '^FAIL pin clk: Metal3 shapes differ, 1 of the reference missing (RECT 0 792.39 1 792.69), 1 not in it (RECT 0 792.391 1 792.691)$$' \
+	    '^FAIL pin scan_en: on layer Metal2, reference on Metal3$$'; do \
+	    grep -q "$$line" $(ABSTRACT_CHECK_DIR)/abstract_pins_fails.log || { echo "no '$$line' on the damaged abstract"; exit 1; }; done
+	test "$$(grep -c '^FAIL pin ' $(ABSTRACT_CHECK_DIR)/abstract_pins_fails.log)" -eq 2
+	echo "abstract check failed the damaged abstract, as it must"

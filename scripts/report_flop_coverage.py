@@ -12,6 +12,7 @@ import trace_scan_chains as netlist  # noqa: E402
 
 FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
 UNIT = re.compile(r"^(gen_[^./]*[./][^./]+|[^./]+)[./]")
+SPARE_UNIT = "spare cells"
 # Register kind that synthesis appends to a flop's name: DFF loads every cycle, DFFE holds through a mux in front of D
 KIND = re.compile(r"\$_(DFFE?)_([PN])([PN][01])?(P)?_$")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
@@ -70,14 +71,12 @@ def clock_source(design, net):
     return ("loop", net)
 
 
-def clock_tied(design, flop):
-    kind, name, _ = design.buffered(design.instances[flop][1].get("CLK"))
+def data_tied(design, flop):
+    kind, name, _ = design.buffered(design.instances[flop][1].get("D"))
     return kind in ("constant", "none") or (kind == "cell" and bool(TIE.match(design.instances[name][0])))
 
 
-def scan_reason(flop, clock, synchronizer, chain_clocks, spare):
-    if spare:
-        return "spare flop, off the chains until a fix uses it"
+def scan_reason(flop, clock, synchronizer, chain_clocks):
     if synchronizer.search(plain(flop)):
         return "synchronizer stage kept off the chains"
     if clock[0] == "port" and clock[1] not in chain_clocks:
@@ -87,10 +86,12 @@ def scan_reason(flop, clock, synchronizer, chain_clocks, spare):
 
 def gate_reason(flop, clock, synchronizer, gated_clocks, spare):
     name = plain(flop)
-    if spare:
-        return "spare flop, clock tied low until a fix uses it"
     if clock[0] != "port":
         return None
+    if spare == "unused":
+        return "unused spare flop, data tied, clocked every cycle so that it shifts on its chain"
+    if spare == "used":
+        return "spare flop in use by a fix, on the free-running clock"
     if synchronizer.search(name):
         return "synchronizer stage, clocked every cycle"
     if clock[1] not in gated_clocks:
@@ -110,8 +111,7 @@ def main():
     arguments.add_argument("--netlist", required=True)
     arguments.add_argument("--top", required=True)
     arguments.add_argument("--models", nargs="+", required=True)
-    arguments.add_argument("--settings", required=True)
-    arguments.add_argument("--spare-settings", required=True, help="settings that name the spare cells")
+    arguments.add_argument("--settings", required=True, help="layout settings, which also name the spare cells")
     arguments.add_argument("--report", required=True)
     arguments.add_argument("--list", required=True, help="every flop left out, with its reason")
     options = arguments.parse_args()
@@ -120,7 +120,7 @@ def main():
         synchronizer = re.compile(setting(options.settings, "synchronizer_pattern"))
         chain_clocks = setting(options.settings, "scan_clocks").split()[0::2]
         scan_enable = setting(options.settings, "scan_enable")
-        spare = re.compile(setting(options.spare_settings, "spare_pattern"))
+        spare = re.compile(setting(options.settings, "spare_pattern"))
         design = netlist.load(options.netlist, options.top, options.models)
     except (netlist.NetlistError, OSError, ValueError, re.error) as error:
         sys.exit(f"FAIL {error}")
@@ -153,9 +153,9 @@ def main():
                 if mux and design.buffered(design.instances[mux][1].get("S"))[:2] == ("port", scan_enable):
                     on_chain.add(flop)
 
-    # A spare flop is unused while its clock stays tied
+    # Spare flops are clocked and on the chains from the start, and unused while their data stays tied
     spares = {flop for flop in flops if spare.search(plain(flop))}
-    unused = {flop for flop in spares if clock_tied(design, flop)}
+    unused = {flop for flop in spares if data_tied(design, flop)}
 
     # Clock of every flop
     clocks = {flop: clock_source(design, design.instances[flop][1].get("CLK", "")) for flop in flops}
@@ -171,7 +171,8 @@ def main():
     ungated = collections.defaultdict(collections.Counter)
     listing = []
     for flop in flops:
-        unit = unit_of(flop)
+        unit = SPARE_UNIT if flop in spares else unit_of(flop)
+        spare_state = ("unused" if flop in unused else "used") if flop in spares else None
         clock = clocks[flop]
         domain = design.clock(design.instances[flop][1].get("CLK", "")) or "(none)"
         counts = (units[unit], domains[domain])
@@ -181,17 +182,18 @@ def main():
             for row in counts:
                 row[1] += 1
         else:
-            reason = scan_reason(flop, clock, synchronizer, chain_clocks, flop in unused)
+            reason = scan_reason(flop, clock, synchronizer, chain_clocks)
             cell, pins = design.instances[flop]
-            if reason is None and flop in spares:
+            spare_text = f"{spare_state} spare, " if spare_state else ""
+            if reason is None and netlist.SCAN_FLOP.match(cell):
+                enable = design.source(pins.get("SCE", ""))
+                reason = f"unexplained ({spare_text}scan enable from {enable[0]} {enable[1]})"
+            elif reason is None and flop in spares:
                 mux, why = design.scan_mux(flop)
                 why = why or f"behind scan mux {mux} but on no chain"
-                reason = f"unexplained (spare {cell} in use, {why})"
-            elif reason is None and not netlist.SCAN_FLOP.match(cell):
-                reason = f"unexplained (a {cell}, with no scan input)"
+                reason = f"unexplained ({spare_text}a {cell}, {why})"
             elif reason is None:
-                enable = design.source(pins.get("SCE", ""))
-                reason = f"unexplained (scan enable from {enable[0]} {enable[1]})"
+                reason = f"unexplained (a {cell}, with no scan input)"
             if reason.startswith("unexplained"):
                 problems.append(f"{plain(flop)}: off the chains, {reason}")
             off_chain[reason][unit] += 1
@@ -200,14 +202,17 @@ def main():
             for row in counts:
                 row[2] += 1
         else:
-            reason = gate_reason(flop, clock, synchronizer, gated_clocks, flop in unused)
+            reason = gate_reason(flop, clock, synchronizer, gated_clocks, spare_state)
             if reason is None:
-                reason = f"unexplained (clock from {clock[0]} {plain(clock[1])})"
+                spare_text = f"{spare_state} spare, " if spare_state else ""
+                reason = f"unexplained ({spare_text}clock from {clock[0]} {plain(clock[1])})"
                 problems.append(f"{plain(flop)}: not behind a clock gate, {reason}")
             ungated[reason][unit] += 1
             listing.append(("gate", plain(flop), unit, reason))
 
     def unit_key(unit):
+        if unit == SPARE_UNIT:
+            return (2, 0, unit)
         match = re.match(r"gen_lane\[(\d+)\]", unit)
         return (1, int(match.group(1)), unit) if match else (0, 0, unit)
 
@@ -232,17 +237,24 @@ def main():
              "Behind a gate: the clock pin traces back through buffers and inverters to a clock gate's GCLK.",
              "",
              f"{'unit':<22} {'flops':>7} {'on chain':>9} {'%':>6} {'gated':>7} {'%':>6}"]
-    total = [0, 0, 0]
+
+    def row(name, counts):
+        count, chained, gated = counts
+        return (f"{name:<22} {count:>7} {chained:>9} {percent(chained, count):>6} {gated:>7} "
+                f"{percent(gated, count):>6}")
+
+    functional = [0, 0, 0]
     for unit in sorted(units, key=unit_key):
-        count, chained, gated = units[unit]
-        total = [total[0] + count, total[1] + chained, total[2] + gated]
-        lines.append(f"{unit:<22} {count:>7} {chained:>9} {percent(chained, count):>6} {gated:>7} "
-                     f"{percent(gated, count):>6}")
-    lines.append(f"{'all':<22} {total[0]:>7} {total[1]:>9} {percent(total[1], total[0]):>6} {total[2]:>7} "
-                 f"{percent(total[2], total[0]):>6}")
+        if unit == SPARE_UNIT:
+            lines.append(row("functional", functional))
+        else:
+            functional = [total + count for total, count in zip(functional, units[unit])]
+        lines.append(row(unit, units[unit]))
+    lines.append(row("all", [sum(counts[column] for counts in units.values()) for column in range(3)]))
 
     used = sorted(plain(flop) for flop in spares - unused)
-    lines.append(f"Spare flops in use: {len(used)} of {len(spares)}" + (f" ({', '.join(used)})" if used else ""))
+    lines.append(f"Spare flops: {len(spares)}, {len(spares & on_chain)} of them on the chains; in use (D not tied): "
+                 f"{len(used)}" + (f" ({', '.join(used)})" if used else ""))
 
     lines.append("")
     lines.append(f"{'clock':<22} {'flops':>7} {'on chain':>9} {'%':>6} {'gated':>7} {'%':>6}")

@@ -2,11 +2,13 @@
 """Trace the scan chains of a gate-level netlist and write their lengths for the flush testbench."""
 
 import argparse
+import collections
 import re
 import sys
 
 # cell roles on a scan path
-SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+# the spare scan flops, with Q_N and a set, are chain members too
+SCAN_FLOP = re.compile(r"sg13g2_sdf(rbpq|rbp|bbp)_\d+$")
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq_\d+$")
 SCAN_MUX = re.compile(r"sg13g2_mux2_\d+$")
 SCAN_ENABLE = "scan_en"
@@ -315,8 +317,8 @@ class Design:
             elif INVERTER.match(cell):
                 inversions += 1
                 net = pins["A"]
-            elif SCAN_FLOP.match(cell) and pin == "Q":
-                return ("flop", name, inversions)
+            elif SCAN_FLOP.match(cell) and pin in ("Q", "Q_N"):
+                return ("flop", name, inversions + (pin == "Q_N"))
             elif PLAIN_FLOP.match(cell) and pin == "Q":
                 mux, reason = self.scan_mux(name)
                 if mux is None:
@@ -470,6 +472,8 @@ def write_report(path, design, chains, flop_count, traced_count, problems):
                          f"{chain['parity']:>8}  {clocks}\n")
         handle.write(f"scan flops traced: {traced_count}\n")
         handle.write(f"scan flops in the netlist: {flop_count}\n")
+        cells = collections.Counter(design.instances[flop][0] for chain in chains for flop in chain["members"])
+        handle.write("traced by cell: " + ", ".join(f"{cell} {count}" for cell, count in sorted(cells.items())) + "\n")
         muxed = [(chain["index"], flop) for chain in chains for flop in chain["muxed"]]
         handle.write(f"plain flops behind a scan mux: {len(muxed)}\n")
         for index, flop in muxed:
