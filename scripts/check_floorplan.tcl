@@ -15,6 +15,8 @@ set plan_signal_top Metal5
 set plan_supply_layer TopMetal1
 set plan_free_layer TopMetal2
 set plan_scan_cell sg13g2_sdfrbpq_1
+set plan_spare_scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfbbp_1}
+set plan_spare_pattern {^spare_[0-9]+_}
 set plan_scan_enable scan_en
 set plan_synchronizer {(^|[./])u_(reset_)?sync_[^./]*[./]stage_q}
 set tolerance 0.01
@@ -135,7 +137,7 @@ proc trace_back {net} {
 
 # Scan inputs and output ports that a net reaches, through buffers and inverters
 proc scan_loads {net} {
-    global plan_scan_cell
+    global plan_scan_cell plan_spare_scan_cells
     set loads {}
     set ports {}
     set todo [list $net]
@@ -151,7 +153,7 @@ proc scan_loads {net} {
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[$master getName] eq $plan_scan_cell && [[$iterm getMTerm] getName] eq "SCD"} {
+            if {[$master getName] in [concat [list $plan_scan_cell] $plan_spare_scan_cells] && [[$iterm getMTerm] getName] eq "SCD"} {
                 lappend loads $inst
             } elseif {[llength [inputs_of $master]] == 1 && [$master findMTerm GCLK] eq "NULL"} {
                 foreach output [$inst getITerms] {
@@ -431,17 +433,21 @@ verdict "signal wires" [expr {$high_wires == 0}] "$high_wires signal wire segmen
 
 # Scan: every flop a scan flop, chains by clock from scan_in to scan_out
 set flops {}
+set spares 0
 set plain {}
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {$cell eq $plan_scan_cell} {
         lappend flops $inst
+    } elseif {$cell in $plan_spare_scan_cells && [regexp $plan_spare_pattern [$inst getName]]} {
+        lappend flops $inst
+        incr spares
     } elseif {[regexp {^sg13g2_s?df} $cell]} {
         lappend plain [$inst getName]
     }
 }
 verdict "scan flops" [expr {[llength $flops] > 0 && ![llength $plain]}] \
-    "[llength $flops] $plan_scan_cell, other flops: [expr {[llength $plain] ? [lrange $plain 0 9] : "none"}]"
+    "[expr {[llength $flops] - $spares}] $plan_scan_cell and $spares spare scan flops, other flops: [expr {[llength $plain] ? [lrange $plain 0 9] : "none"}]"
 verdict "scan settings" [expr {[same $scan_clocks $plan_scan_clocks] && $scan_cell eq $plan_scan_cell}] \
     "chains $scan_clocks of $scan_cell, plan $plan_scan_clocks of $plan_scan_cell"
 set unenabled 0
