@@ -27,7 +27,7 @@ global_route -start_incremental
 foreach macro $macros {
     set label [lindex $macro 0]
     set register_mean [read_register_mean $label slow]
-    set lead [size_macro_clock $label [$block findInst clk_macro_$label] $register_mean]
+    set lead [size_macro_clock $label [$block findInst clk_macro_$label] $register_mean $macro_clock_routed_lead]
     if {$lead < [lindex $macro_clock_window 0] || $lead > [lindex $macro_clock_window 1]} {
         puts [format "%s: lead %.3f ns stays outside %s" $label $lead $macro_clock_window]
     }

@@ -214,8 +214,11 @@ proc hang_macro_clock {label buffer taps register_mean aim} {
 
 # Sizes a macro's clock buffer, or makes it a delay cell, for the lead. The wires stay as they are: on extracted
 # routes a change of the driving cell is timed on the same parasitics.
-proc size_macro_clock {label buffer register_mean} {
-    global macro_clock_lead macro_clock_tolerance macro_clock_sizes
+proc size_macro_clock {label buffer register_mean {macro_clock_lead ""}} {
+    global macro_clock_tolerance macro_clock_sizes
+    if {$macro_clock_lead eq ""} {
+        set macro_clock_lead $::macro_clock_lead
+    }
     set sample ""
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
         if {[$iterm isInputSignal]} {

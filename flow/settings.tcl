@@ -163,6 +163,9 @@ set clock_side_reach 60.0
 # a delay cell on the extracted routes, can only take lead away.
 set macro_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
 set macro_clock_lead 0.75
+# On the routed wires the buffer is sized toward this lead. At 0.75 ns the two-port memory P0 missed its read by
+# 18 ps on the extracted routes.
+set macro_clock_routed_lead 0.85
 set macro_clock_headroom 0.15
 set macro_clock_window {0.55 0.9}
 set macro_clock_tolerance 0.03
