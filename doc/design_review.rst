@@ -22,6 +22,11 @@ clear, and scan with ``test_mode``, and ran the ``reset_reads`` run, two copies 
 resolve the core reset in opposite orders, and harnesses of the register file alone with random
 resets, a stopped ``clk`` and ``test_mode`` high. It found no wrong read in functional mode with
 ``clk`` running.
+Rows T1 to T10 come from the review of the 144 MHz speed grade of release 2.0, given the
+requirements, the specification, the timing plan (floorplan and clocking, section "Timing margins"),
+the constraints and the layout's reports at the global route of the third attempt in run r16. It timed the global-routed
+layout at both corners with the flow's corner setup and worked the macros' Liberty tables against the
+new period. It did not see the detailed-routed or extracted timing.
 
 Runs named in the last column, such as ``stalls``, are runs of the top-level testbench.
 
@@ -347,3 +352,81 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
      - The specification says so. The wait stays within the interface document's bound of 20 cycles
        (longest seen 8 in ``reset_reads``, 11 in the review's harness).
      - ``reset_reads`` run (wait bound)
+   * - T1
+     - At the global route of r16's third attempt the stall missed the history memories' enables by 0.67 to 1.40 ns.
+       The frame-end unit's write and access enables for both history memories came from one
+       ``a21oi_1`` at the centre that drove a 0.19 pF wire to both south corners (2.48 ns slew).
+     - Fault
+     - Each net into two or more memory wrappers gets a placed tree in the clock-tree stage, with a
+       buffer beside each wrapper and a strong buffer at the driver. The next layout met setup at
+       the global route (+0.018 ns) and after routing (+0.145 ns, flow's extraction).
+     - Sign-off slack check; ``reports/stall_enables.rpt``
+   * - T2
+     - The timing plan said that with the wrapper borders kept only the stall crosses the die. The
+       history memories' enables are shared by the RTL itself (the frame-end unit drives both), so
+       their logic still crossed it.
+     - Fault in the document
+     - The plan now names the placed trees for nets into several wrappers as the fix, and keeps
+       the wrapper borders for the weight memories, whose enable logic synthesis had merged.
+     - Sign-off slack check
+   * - T3
+     - The two-port macro's clock-to-output at the slow corner is 6.45 to 6.86 ns, 6.77 to 7.21 ns
+       with the 5% derate, against 6.944 ns. The kit gives no minimum cycle time, and its data sheet
+       only says that the macro has a one-cycle data access, so nothing shows that the macro itself
+       works with the next edge before its derated data is out. The single-port macro is marginal.
+     - Risk
+     - None possible from the kit's data. The nominal access fits in the period at the slow corner,
+       and the read into the lead-clocked register is timed and met. The minimum cycle stays open
+       until the kit states it.
+     - None; open in the README
+   * - T4
+     - The plan said that the lead never costs hold at the macro inputs, since they are launched by
+       registers clocked after the macro. They are launched by other units' registers, some clocked
+       only 0.02 ns after the latest macro, and the macros' hold needs reach 0.64 ns at the fast corner.
+     - Fault in the document
+     - The plan now says that hold at the macro inputs is met by repair, with a margin of 0.1 ns, and
+       that the lead gives it no guaranteed gain.
+     - Sign-off hold check at the fast corner
+   * - T5
+     - At the global route the leads against the read registers reached 1.43 ns (C1) and 1.06 ns
+       (W0), outside the 0.55 to 1.05 ns that the tree stage accepts, because the tree stage judges
+       them on placement estimates.
+     - Risk
+     - After detailed routing each macro buffer is sized toward 0.85 ns on the extracted routes. The
+       routed leads are 0.79 to 1.05 ns at the slow corner, and W4 (0.995 ns) and C0 (0.931 ns) stay
+       above 0.9 ns with no slower cell left. A larger lead costs only setup at the macro inputs,
+       which is met.
+     - ``reports/11_eco.rpt``; sign-off slack check
+   * - T6
+     - The plan's budget for the stall to a memory enable used the aimed lead. The path loses the
+       stall register's clock arrival less the macro's (0.98 to 1.1 ns), and the enable setup is
+       0.34 to 0.55 ns.
+     - Fault in the document
+     - The plan now derives the budget from the two arrivals and the real setup.
+     - ``reports/stall_enables.rpt``
+   * - T7
+     - The plan said that every port has its register right behind the pin. ``s_axis_tdata`` reaches
+       ``u_intake.ready_q`` through eight levels of logic (+0.64 ns at the global route), and
+       ``m_axis_tready`` reaches the enables of two clock gates clocked 1.0 ns before the mean (+0.85
+       ns). The plan also said a late port register loses time, which holds for outputs only.
+     - Fault in the document
+     - The plan now states both exceptions and the direction of the clock's effect. All ports met at
+       the global route and are checked by the sign-off in every corner.
+     - Sign-off slack check; ``make port-clocks``
+   * - T8
+     - The spare-cell section and the integration notes described 1.2's spares (13 cells a cluster,
+       off the chains, 18,259 scan flops on ``clk``).
+     - Fault in the document
+     - Both describe 2.0's clusters of 18 cells on two rows, with the 244 spare flops on the chains
+       (18,503 scan flops on ``clk``). Shift hold into the spares is +0.10 ns at the fast corner.
+     - ``make scan-flush``, ``make flop-coverage``
+   * - T9
+     - The plan's reset section still gave the 128 MHz round trip (60 + 23.4 = 83.4 ns).
+     - Fault in the document
+     - Corrected to 60 + 20.8 = 80.8 ns and 140.8 ns in all. The 160 ns minimum reset still holds.
+     - ``reset_order`` and ``reset_reads`` runs
+   * - T10
+     - The specification, interface and integration notes still gave 128 MHz and 7.8125 ns.
+     - Fault in the document
+     - They describe the 144 MHz grade of release 2.0.
+     - None

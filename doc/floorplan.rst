@@ -306,43 +306,77 @@ are recorded in runs/.
 Timing margins
 --------------
 
-The core clock has a period of 7.8125 ns at the slow corner (1.08 V, 125 C). Setup uncertainty is
-3% (0.234 ns), and we take the 5% derate for on-chip variation off the whole cycle (0.391 ns), which
-is slightly pessimistic. That leaves 7.188 ns for a register-to-register path.
+Release 2.0 runs the core clock at 144 MHz, a period of 6.944 ns at the slow corner (1.08 V, 125 C).
+Setup uncertainty is 3% (0.208 ns), and we take the 5% derate for on-chip variation off the whole
+cycle (0.347 ns), which is slightly pessimistic. That leaves 6.389 ns for a register-to-register
+path, 0.80 ns less than at 128 MHz. Every other figure of the requirements is in nanoseconds and
+stays as it was: the register port at 50 MHz, scan shift at 25 MHz, the I/O budgets, hold
+uncertainty of 50 ps, and hold timed at the fast corner.
+
+The 128 MHz layout put 101 register endpoints within 0.9 ns of failing and 819 within 1.2 ns, so
+about a hundred fail at the shorter period before any change. The plan below takes the classes of
+path in the order in which they bind.
 
 SRAM read path
 ~~~~~~~~~~~~~~
 
 Every macro read is registered in the next cycle by flip-flops at the macro's pins. The macro's own
-clock-to-output takes almost the whole cycle.
+clock-to-output takes almost the whole cycle, and with the late derate it takes more than the
+whole cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Macro
-     - Clock to ``A_DOUT``, slow (ns)
-     - Left for wire and setup (ns)
+     - Clock to data out, slow (ns)
+     - Same with the 5% derate (ns)
+     - Period less uncertainty (ns)
    * - Single-port 512x64
      - 6.42 to 6.59
-     - 0.77 to 0.60
+     - 6.74 to 6.92
+     - 6.736
    * - Two-port 512x32
      - 6.56 to 6.86
-     - 0.63 to 0.33
+     - 6.89 to 7.20
+     - 6.736
 
-At worst 0.3 to 0.6 ns remains, which only a register right at the pins can meet. We therefore plan
-the macro clock pins 0.3 to 0.5 ns ahead of the register tree, and the read path gains the same
-amount. The address and write data inputs come from registers with several nanoseconds to spare, so
-they can give up the lead. The memory enables are the exception, because they carry the inverted
-stall (see below) and lose the lead too. The placed timing report gives the real figures, which are
-recorded in runs/.
+No macro can be clocked at the same time as its read register. The read register's setup (about
+0.1 ns) and its wire come on top, and at the first placement, timed with ideal clocks, the read
+paths missed by 0.36 ns on the single-port macros and by 0.50 ns on the two-port ones. We therefore
+clock each macro ahead of its own read registers. The tree stage aims at a lead of 0.9 ns, accepts
+0.55 to 1.05 ns, and after detailed routing the macro's clock buffer is sized down toward 0.85 ns.
+
+The lead is taken against the mean clock arrival at the macro's own read registers, not against all
+registers. Each read register bank sits behind its wrapper's read gate, and those banks are clocked
+0.2 to 0.8 ns later than the mean, so a lead against the mean gave some macros far more than they
+needed and others too little. Each macro buffer has a tap net of its own: four macro buffers on one
+tap net slowed it by up to 0.6 ns between the tree and the global route, and took the lead of W4
+down to 0.27 ns.
+
+The lead costs setup on the macro inputs, because they are captured that much earlier than the
+read registers. The addresses and write data have several nanoseconds to spare. The enables
+(``A_MEN``, ``A_WEN``, ``B_MEN``) carry the stall and have the least (see below). The lead gives the
+hold at the macro inputs no guaranteed gain. The inputs are launched by other units' registers, some
+clocked only a few picoseconds after the latest macro, and the macros need up to 0.64 ns of hold at
+the fast corner, so hold there is met by repair with a margin of 0.1 ns. On the read side the macro
+launches first, and the fastest clock-to-output at the fast corner (about 2.3 ns) is far longer
+than the lead there (0.27 to 0.38 ns in the routed layout), so the read registers' hold is safe.
+
+The kit gives the macros no minimum cycle time, and their data sheets say only that the macros have
+a one-cycle data access. The nominal clock-to-output at the slow corner fits in the period, but with
+the 5% derate the two-port macro's does not (up to 7.21 ns). The read into the lead-clocked register
+is timed and met, but whether the macro itself accepts its next edge before that is not known from
+the kit, and stays open.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The requirements give each interface a budget outside the block. Every port has its register right
-behind the pin, and the part inside holds one pin wire and that register. The one addition is
-``m_axis_tready``, which also advances the two-entry output slice at the pins.
+The requirements give each interface a budget outside the block in nanoseconds, so the part inside
+shrinks by the full 0.868 ns. Most ports have their register right behind the pin. Two paths go further:
+``s_axis_tdata`` reaches the intake's ready register through eight levels of logic, and
+``m_axis_tready`` also reaches the enables of the output unit's front and spare clock gates, which
+are clocked about 1 ns before the registers' mean.
 
 .. list-table::
    :header-rows: 1
@@ -355,39 +389,64 @@ behind the pin, and the part inside holds one pin wire and that register. The on
      - Inside, less uncertainty (ns)
    * - Stream in
      - ``clk``
-     - 7.8125
+     - 6.944
      - 3.1
-     - 7.8125 - 3.1 - 0.234 = 4.48
+     - 6.944 - 3.1 - 0.208 = 3.64
    * - Stream out
      - ``clk``
-     - 7.8125
+     - 6.944
      - 3.9
-     - 7.8125 - 3.9 - 0.234 = 3.68
+     - 6.944 - 3.9 - 0.208 = 2.84
    * - Register port
      - ``reg_clk``
      - 20
      - 9
      - 20 - 9 - 0.6 = 10.4
 
+The port budgets count from the mean clock arrival at the registers (integration notes, section
+"Port timing of the views"). An output register clocked later than the mean loses the difference, and an input
+register, or a clock gate, clocked earlier than the mean loses it.
+
 Stall
 ~~~~~
 
 The stall register is loaded from ``m_axis_tready``, and within the next cycle its inverted output
 must reach every clock-gate enable, every state-machine enable and every memory enable. No
-multicycle exception is allowed. These are a few hundred loads, and with the kit's fanout limit of 8
-a buffer tree of three levels reaches 512 of them. The farthest loads are the enables of W0, between
-2.9 and 3.7 mm of Manhattan wire from ``m_axis_tready`` at the east end of the south pins. The path
-to a memory enable also loses the macro's clock lead of up to 0.5 ns and has about 6.7 ns of the
-7.188 ns. The input budget leaves 3.68 ns between the pin and the stall register, and the placer may
-use it to pull the register north toward the middle of its loads.
+multicycle exception is allowed. These are 195 clock-gate enables and 14 memory enables, spread over
+the whole core. The path to a memory enable loses the stall register's clock arrival less the macro's (about 1
+ns, since the stall register is clocked after the mean and the macro ahead of its read registers),
+and the macros' enable setup is 0.34 to 0.55 ns, so it has about 6.389 - 1.1 - 0.55 = 4.7 ns. The
+path to a unit gate loses the difference between the stall register's clock and the gate's, which
+sits near the root of the tree (about 2 ns).
+
+Synthesis merged the equal enable logic of the six weight memories into one gate for all of them,
+because logic was optimised across the wrapper borders, and that gate's wire spanned the die. At 144
+MHz it missed by up to 1 ns at the global route (a write enable at 2.4 ns slew), so release 2.0
+keeps the wrappers' borders in synthesis. The two history memories share their enables by design,
+since the frame-end unit drives both, and repair left that net as one small gate driving a wire to
+both south corners. Every net into two or more memory wrappers therefore gets a placed tree in the
+clock-tree stage, with a buffer beside each wrapper and a strong buffer at the driver (design review
+rows T1 and T2).
+
+Crossings
+~~~~~~~~~
+
+``reg_clk`` stays at 20 ns, so one ``reg_clk`` period is now 2.88 ``clk`` periods instead of 2.56.
+The paths between the two clocks are bounded at one ``clk`` period (6.944 ns), the faster clock.
+The request through its two-stage synchronizer takes at least two ``clk`` cycles (13.9 ns), so the
+address and data that it qualifies settle a full cycle before they are used. The acknowledge and the
+held read data cross into ``reg_clk`` and settle long before the two ``reg_clk`` edges that the
+acknowledge takes. A faster ``clk`` only shortens the core's share of a handshake, so the
+20-cycle bound on a STATUS read and the 160 ns reset length still hold (the round trip is now about
+60 + 20.8 = 80.8 ns).
 
 Clocks
 ------
 
 ``clk`` enters on the west edge and drives one tree to every core register, every clock gate and
-the clock pins of all twelve macros. The tree builder is given an insertion delay of 0.3 to 0.5 ns
-for each macro clock pin, and brings the clock to those pins that much earlier than to the
-registers. Every pipeline register bank sits behind a clock gate, the kit's ``sg13g2_slgcp_1``, with
+the clock pins of all twelve macros. Each macro's clock pins hang on a buffer of their own, fed
+from a net of the tree that arrives about 0.9 ns ahead of the macro's read registers (section
+"SRAM read path"). Every pipeline register bank sits behind a clock gate, the kit's ``sg13g2_slgcp_1``, with
 ``scan_en`` on its test input. The fanout limit of 8 from the kit's Liberty applies to the clock
 trees as to every other net.
 
@@ -401,15 +460,18 @@ the synchronizers and the macro clock buffers. The lane array's gate sits in the
 lanes, and drives 80 leaf gates and 32 registers.
 
 Behind two gates the registers are clocked about 0.2 ns later than in release 1.0, so near some
-macros every tap of the free tree lies more than 0.65 ns ahead of the registers' mean arrival. The
-macro's clock buffer is then sized, or made a delay cell, during the tree stage, as it is again after
-routing.
+macros every tap of the free tree lies far ahead of the read registers. The macro's clock buffer is
+then sized, or made a delay cell, during the tree stage, as it is again after routing.
+
+The scan enable, the resets of 64 registers or more, and the BIST's drive registers, which reach the
+BIST pins of all twelve macros, each get a buffer tree of their own before the clock tree is built,
+placed from the loads up at the Liberty fanout of 8.
 
 ``reg_clk`` drives only the register file, which sits in the west band next to its pins and needs a
 small tree. The two clocks are asynchronous. Commands and status cross through two-stage synchronizers
 and request/acknowledge handshakes, and the staging copy in the core takes the shadow configuration
 as data that the handshake holds stable. That data needs no synchronizer, but its delay must stay
-below that of the request through its synchronizer, at least two ``clk`` cycles (15.6 ns). With the
+below that of the request through its synchronizer, at least two ``clk`` cycles (13.9 ns). With the
 register file in the west band this is easily met.
 
 The clock latency from each clock pin to the registers, and the skew, are recorded from the routed
@@ -424,15 +486,15 @@ handshake. ``test_mode`` bypasses the synchronizers for scan.
 
 The minimum reset length follows from the crossings. A reset must be seen in the other domain, which
 takes up to three cycles there (60 ns on ``reg_clk``), and then any handshake in flight must settle,
-which takes its round trip of about three ``reg_clk`` and three ``clk`` cycles (60 + 23.4 = 83.4 ns).
-That is 143.4 ns, which we round up to eight ``reg_clk`` cycles. Each reset must therefore be held
+which takes its round trip of about three ``reg_clk`` and three ``clk`` cycles (60 + 20.8 = 80.8 ns).
+That is 140.8 ns, which we round up to eight ``reg_clk`` cycles. Each reset must therefore be held
 low for at least 160 ns. The same bound covers a register reset during an apply. The shadow has no
 asynchronous reset and loads its defaults in the first ``reg_clk`` cycle after the reset ends. By
 then the core has seen the reset, within three ``clk`` cycles, and dropped the request, and the
 shadow never changes while the core copies it.
 
 After the core reset ends, the intake clears every weight, covariance and history word in 512 cycles
-(4.0 us) with ``s_axis_tready`` low.
+(3.6 us) with ``s_axis_tready`` low.
 
 Scan
 ----
@@ -447,37 +509,27 @@ synthesis and are recorded in runs/.
 Spare cells
 -----------
 
-Release 1.2 seeds spare cells, so that the next functional fix can be made in the metal layers
-alone. A cluster holds one cell of each kind that small fixes use: two inverters (``inv_1`` and
-``inv_2``), a buffer (``buf_2``), ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and a
-flip-flop (``dfrbpq_1``). Their inputs are tied low by three ``tielo`` cells of at most seven loads
-each, and the flip-flop's reset is tied high by a ``tiehi``, so that a flip-flop put to use needs
-only its clock and data. That makes 13 cells a cluster.
+The layout seeds spare cells before placement, so that a functional fix can be made in the metal
+layers alone. A cluster holds the cells that small fixes use: three inverters (two ``inv_1`` and an
+``inv_2``), two ``buf_2``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, two ``mux2_1``, a scan
+flip-flop with reset (``sdfrbp_1``, which also gives Q_N) and one with set and reset
+(``sdfbbp_1``). Their inputs are tied low by four ``tielo`` cells of at most seven loads each, and
+the flip-flops' reset and set pins are tied high by a ``tiehi``, which makes 18 cells a cluster. The
+cells stand side by side on two abutting rows, half of them on each, and are fixed in place.
+
+The spare flip-flops are clocked by ``clk``, with their data tied low, and the scan stitch puts them
+on the ``clk`` chains, so the scan flush shifts through them. A fix that uses one takes its data off
+the tie and leaves it on its chain. The gates are ``dont_touch``, so that repair never takes them.
+The flip-flops are left free of it, since the tree builder stops on a ``dont_touch`` flip-flop.
 
 A fix must reach its cluster with short wires, so every register should lie within about 150 um of
 one. The clusters stand on a square grid, and the farthest point from a grid of pitch p is p / sqrt(2)
-from its nearest node, so a pitch of 200 um gives 141 um. The core (3,145 by 1,572 um) holds
-16 by 8 such nodes. A node that falls on a macro moves to the nearest row, which puts clusters into
-the memory channels on both sides, and a node within 60 um of another is dropped. That leaves 122
-clusters and 1,586 cells, 1.3% of the routed cells and 0.86% of the cell area. A register still
-farther than 150 um from every node would get a cluster of its own, and none does.
-
-The gates are ``dont_touch``, so that repair never takes them. The flip-flops are left free, since
-the tree builder stops on a ``dont_touch`` flip-flop. The spare flip-flops are not in a scan chain
-until a fix uses one.
-The clusters' places are given in the integration notes (section "Spare cells").
-
-Release 1.3 made its fix on cluster 48, next to the register port, and used all nine of its logic
-cells. The mix made that fix costlier than it had to be. The spare flip-flop has no scan input, so the one
-register of the fix became a scan cell only through the cluster's single ``mux2_1`` on ``scan_en``,
-and the read hold then had to be built from ``nor2_1`` and ``a21oi_1`` without a second mux. No
-spare flip-flop has a set, so the copy's bit that resets to 1 was kept inverted between the
-cluster's two inverters, which left no inverter for anything else, and the cluster's one buffer went to
-a reset net that had no load to spare, so none was left to split the scan enable net that the mux
-loads. A register that needs a set in a later fix would find none. The next revision of the base layers should seed each cluster with a scan
-flip-flop with reset (``sdfrbp_1``, which also gives Q_N) and one with set and reset (``sdfbbp_1``)
-in place of ``dfrbpq_1``, a second ``mux2_1``, a second ``buf_2`` and a third inverter. This stays open
-until then.
+from its nearest node, so a pitch of 200 um gives 141 um. The core (3,145 by 1,572 um) holds 16 by 8
+such nodes. A node moves to the nearest pair of rows that holds a cluster clear of the pin strips and
+wholly inside or outside a channel fence, and a node within 60 um of another is dropped. That leaves
+122 clusters and 2,196 cells, 2.0% of the placed cells and 1.6% of their area. The median register
+lies 77 um from its nearest cluster. Sixteen registers of lane 9, in the gap between P1 and W3 at
+the north edge, lie up to 199 um from one, and that stays open.
 
 Cell budget
 -----------

@@ -5,7 +5,27 @@ Moorland-MDFE is one flat hard macro in IHP SG13G2 with a single instance in the
 range-Doppler FFT engine along its south edge, takes the engine's cubes on a 192-bit stream and
 returns feature records on a 64-bit stream. The host reaches it through a request/acknowledge
 register port on its own 50 MHz clock. The design behind these notes is in the specification, the
-interface document and the section "Floorplan and clocking" of the specification.
+interface document and the floorplan and clocking document. The figures below are those of release
+2.0, whose routed layout is run r18, unless a section names another release.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 144 MHz speed grade of the block. For the chip, these things change:
+
+* ``clk`` has a period of 6.944 ns (144 MHz) in place of 7.8125 ns (128 MHz). ``reg_clk``, scan
+  shift and every budget given in nanoseconds stay as they were (section "Clocks and timing").
+* The layout is new from synthesis on, so the GDS, the routed netlist, the parasitics and every
+  figure of the timing views are new, the clock latency and the port margins included (sections
+  "Clocks and timing" and "Hand-off views").
+* The spare cells are a new mix of 18 cells a cluster, and their 244 flip-flops are on the ``clk``
+  scan chains, so those chains are longer, and the scan patterns must be generated again from the
+  netlist of 2.0 (sections "Scan" and "Spare cells").
+
+The ports, the pin places and layers, the outline, the metal layers that the block uses, its
+supply pins, the function and the register map are those of release 1.3. The RTL carries the status
+fixes of releases 1.2 and 1.3, so the register port behaves as in 1.3 (specification, section "RTL
+freeze"), and the frame still takes at most 76,000 cycles (74,801 in the bench at 6.944 ns).
 
 Outline
 -------
@@ -14,17 +34,19 @@ The outline is a rectangle of 3,185.76 x 1,617.84 um (5.15 mm2), a core of 3,145
 with a margin of 20.16 um at the sides and 22.68 um at the top and bottom. It was fixed at RTL freeze
 (RTL of commit b2fd0ba) from 62% utilization, counted as the standard-cell area of the placed
 netlist (1.949 mm2, scan flops and port buffers included, before the clock tree) over the core area
-less the macros (3.144 mm2). The derivation is in the section "Floorplan and clocking" of the
-specification. The abstract and timing views of the routed block are described in "Hand-off views"
-below.
+less the macros (3.144 mm2), and release 2.0 keeps it. The derivation is in the floorplan and
+clocking document (section "Outline"). The abstract and timing views of the routed block are
+described in "Hand-off views" below.
 
 Pins
 ----
 
 The streams are on the south edge, on Metal4, and every other port is on the west edge, on Metal3.
 The north and east edges carry no pins. Each pin is a rectangle of 0.30 x 1.00 um (1.00 x 0.30 um on
-the west edge) at the die edge, the same in the LEF and in the routed DEF of run r13, whose pins are
-exactly those of run r12. The spans below give the pin centres in die coordinates, from the die's
+the west edge) at the die edge, the same in the LEF and in the routed DEF. Every pin stands where it
+stood in release 1.3. The abstract check (``make abstract-pins``) holds the abstract of 2.0 to that
+of 1.3 (``views/mdfe_v1.3.lef``) and finds the same outline and the same 388 pins in 469 shapes, the
+supply pins included. The spans below give the pin centres in die coordinates, from the die's
 south-west corner. The floorplan keeps the west pins within core y 497.52 to 771.12 um, which is die
 y 520.20 to 793.80 um.
 
@@ -54,9 +76,9 @@ y 520.20 to 793.80 um.
 
 The south order is the FFT engine's own, so the stream wires between the two blocks never cross.
 Every pin is listed with its layer and coordinates in "Pin coordinates", which matches the routed
-DEFs of runs r12 and r13. ``scripts/pin_table.py`` generates that list from the placed layout. It is
-run with ``$PYTHON_EXE`` or ``python3`` after the flow has placed the design, and reads the latest
-placed DEF in ``build/flow``.
+DEF of release 2.0 as it matched those of runs r12 and r13. ``scripts/pin_table.py`` generates that
+list from the placed layout. It is run with ``$PYTHON_EXE`` or ``python3`` after the flow has placed
+the design, and reads the latest placed DEF in ``build/flow``.
 
 .. toctree::
    :maxdepth: 1
@@ -97,12 +119,15 @@ the whole block.
 Power
 -----
 
-The block draws its power from the one supply (1.2 V typical). The table gives the routed layout of
-run r13 with the switching activity of three bench runs on the final netlist (``make power-modes``,
-method in the power record of run r11). The sign-off's own power check gives 108.0 mW for the
-workload at the typical corner.
+The block draws its power from the one supply (1.2 V typical). Power has not yet been measured on
+the layout of release 2.0, so the figures of this section are those of release 1.1 at 128 MHz. The
+table gives the routed layout of run r13 with the switching activity of three bench runs on the
+final netlist (``make power-modes``, method in the power record of run r11), and the sign-off's own
+power check gave 108.0 mW for the workload at the typical corner on that layout. The activity per
+clock cycle is the same at 144 MHz, so the switching power of release 2.0 will be higher, roughly in
+proportion to the clock frequency.
 
-.. list-table:: Power by mode, mW (r13)
+.. list-table:: Power by mode, mW, release 1.1 at 128 MHz (r13)
    :header-rows: 1
 
    * - Mode
@@ -137,9 +162,9 @@ Fill and density
 ----------------
 
 Every gap in the block's rows is filled with the kit's plain filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 101,466 of them in run r13). Decap cells are not used, because they break the
-kit's rule M1.b. The block has no metal fill and no fill on any other layer. The kit's density rules
-were not run on the block, since the sign-off's DRC check leaves them out and says so in its note
+``sg13g2_fill_8``, 94,697 of them). Decap cells are not used, because they break the kit's rule
+M1.b. The block has no metal fill and no fill on any other layer. The kit's density rules were not
+run on the block, since the sign-off's DRC check leaves them out and says so in its note
 ("density was not checked"). The chip's fill step must therefore cover the block's area on every
 layer that has a density rule, and the chip's density check must include that area. The abstract
 blocks Metal1 to Metal5 over the whole block, so that fill has to be placed in the merged layout
@@ -156,8 +181,8 @@ Clocks and timing
      - Period
      - Use
    * - ``clk``
-     - 7.8125 ns
-     - Core clock, 128 MHz. Every stream port is timed on it.
+     - 6.944 ns
+     - Core clock, 144 MHz. Every stream port is timed on it.
    * - ``reg_clk``
      - 20 ns
      - Register port, 50 MHz, asynchronous to ``clk``.
@@ -168,9 +193,8 @@ against it. The port budgets count from the mean arrival over each clock's regis
 ``make views`` prints for each corner with an ideal edge at the clock pin. The registers behind the
 stream and register ports lie close together, and their spread comes from the port clock report of
 ``make port-clocks``. That report times the slow and fast corners only, with the functional
-constraints and so with the driving cells on the clock pins. Its means are 0.037 to 0.154 ns later
-than the views' means in run r13. The block keeps the spread under 0.5 ns. All figures are from the
-routed layout of run r13.
+constraints and so with the driving cells on the clock pins. Its means are 0.019 to 0.112 ns later
+than the views' means. The block keeps the spread under 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -183,37 +207,41 @@ routed layout of run r13.
      - Spread (ns)
    * - ``clk``
      - Slow
-     - 2.348
-     - 2.310 to 2.584, mean 2.497
-     - 0.274
+     - 2.565
+     - 2.513 to 2.862, mean 2.652
+     - 0.349
    * - ``clk``
      - Typical
-     - 1.471
+     - 1.608
      - Not reported
      -
    * - ``clk``
      - Fast
-     - 0.964
-     - 0.950 to 1.030, mean 1.001
-     - 0.080
+     - 1.058
+     - 1.015 to 1.161, mean 1.077
+     - 0.147
    * - ``reg_clk``
      - Slow
-     - 0.687
-     - 0.832 to 0.855, mean 0.841
-     - 0.024
+     - 0.808
+     - 0.909 to 0.931, mean 0.920
+     - 0.022
    * - ``reg_clk``
      - Typical
-     - 0.437
+     - 0.512
      - Not reported
      -
    * - ``reg_clk``
      - Fast
-     - 0.295
-     - 0.341 to 0.345, mean 0.343
-     - 0.004
+     - 0.344
+     - 0.375 to 0.380, mean 0.378
+     - 0.005
 
-Every stream and register port is registered right behind its pin. The budgets below are what the
-chip may use outside the block, in both directions.
+Nearly every stream and register port is registered right behind its pin. Two inputs go further.
+``s_axis_tdata`` also reaches the intake's ready register through eight levels of logic, and
+``m_axis_tready`` also reaches the enables of the output unit's front and spare clock gates, which
+are clocked about 1 ns before the mean (floorplan and clocking, section "Port budgets"). The
+timing views include both paths. The budgets below are what the chip may use outside the block, in
+both directions.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +258,8 @@ chip may use outside the block, in both directions.
    * - Stream out (``m_axis_*``)
      - ``clk``
      - 3.9 ns
-     - ``m_axis_tready`` is registered and also advances the output slice.
+     - ``m_axis_tready`` is registered, and also advances the output slice and opens the output
+       unit's clock gates.
    * - Register port (``reg_*``)
      - ``reg_clk``
      - 9 ns
@@ -245,11 +274,11 @@ for most of each frame.
 Port timing of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-We checked the timing views of run r13 against these budgets port by port. Each input's setup and
-hold arcs and each output's late and early clock-to-output arcs were looked up at a transition of
-0.1 ns on the clock and data pins, and at the loads of the functional constraints (15 fF on the
+We checked the timing views of release 2.0 against these budgets port by port. Each input's setup
+and hold arcs and each output's late and early clock-to-output arcs were looked up at a transition
+of 0.1 ns on the clock and data pins, and at the loads of the functional constraints (15 fF on the
 stream outputs, 30 fF on the register-port outputs). With the period T, the setup uncertainty u
-(0.234 ns on ``clk``, 0.6 ns on ``reg_clk``), the outside budget B and the corner's mean arrival L
+(0.208 ns on ``clk``, 0.6 ns on ``reg_clk``), the outside budget B and the corner's mean arrival L
 from the table above, the limits are:
 
 * input setup at most T - u - B - L,
@@ -270,82 +299,83 @@ Each corner gives the view's worst value, the limit and the margin, in ns.
      - Worst port
    * - Stream in (``s_axis_*``)
      - Setup
-     - 0.528 / 2.130 / +1.603
-     - 0.271 / 3.007 / +2.736
-     - 0.139 / 3.514 / +3.375
-     - ``s_axis_tdata[15]``
+     - 0.135 / 1.071 / +0.936
+     - 0.015 / 2.028 / +2.012
+     - -0.041 / 2.578 / +2.618
+     - ``s_axis_tdata[16]``
    * - Stream in (``s_axis_*``)
      - Hold
-     - 1.920 / 2.298 / +0.378
-     - 1.204 / 1.421 / +0.217
-     - 0.785 / 0.914 / +0.129
-     - ``s_axis_tdata[8]`` (slow, typical), ``s_axis_tdata[57]`` (fast)
+     - 2.001 / 2.515 / +0.514
+     - 1.252 / 1.558 / +0.306
+     - 0.822 / 1.008 / +0.186
+     - ``s_axis_tdata[12]``
    * - ``s_axis_tready``
      - Clock to output, max
-     - 3.536 / 6.826 / +3.290
-     - 2.180 / 5.949 / +3.769
-     - 1.408 / 5.442 / +4.034
+     - 4.153 / 6.201 / +2.047
+     - 2.577 / 5.244 / +2.666
+     - 1.677 / 4.694 / +3.017
      - ``s_axis_tready``
    * - ``s_axis_tready``
      - Clock to output, min
-     - 3.525 / 2.398 / +1.127
-     - 2.174 / 1.521 / +0.653
-     - 1.403 / 1.014 / +0.389
+     - 4.056 / 2.615 / +1.441
+     - 2.514 / 1.658 / +0.856
+     - 1.641 / 1.108 / +0.533
      - ``s_axis_tready``
    * - Stream out (``m_axis_*``)
      - Clock to output, max
-     - 4.223 / 6.026 / +1.803
-     - 2.573 / 5.149 / +2.576
-     - 1.636 / 4.642 / +3.006
-     - ``m_axis_tdata[56]``
+     - 4.256 / 5.401 / +1.145
+     - 2.615 / 4.444 / +1.829
+     - 1.683 / 3.894 / +2.211
+     - ``m_axis_tuser[0]``
    * - Stream out (``m_axis_*``)
      - Clock to output, min
-     - 3.375 / 2.398 / +0.977
-     - 2.108 / 1.521 / +0.587
-     - 1.372 / 1.014 / +0.358
-     - ``m_axis_tdata[25]`` (slow), ``m_axis_tdata[58]`` (typical), ``m_axis_tvalid`` (fast)
+     - 3.365 / 2.615 / +0.750
+     - 2.113 / 1.658 / +0.455
+     - 1.393 / 1.108 / +0.285
+     - ``m_axis_tdata[33]``
    * - ``m_axis_tready``
      - Setup
-     - 0.164 / 1.330 / +1.167
-     - 0.017 / 2.207 / +2.190
-     - -0.039 / 2.714 / +2.754
+     - -0.008 / 0.271 / +0.279
+     - -0.091 / 1.228 / +1.319
+     - -0.124 / 1.778 / +1.902
      - ``m_axis_tready``
    * - ``m_axis_tready``
      - Hold
-     - 1.403 / 2.298 / +0.895
-     - 0.880 / 1.421 / +0.541
-     - 0.576 / 0.914 / +0.338
+     - 1.481 / 2.515 / +1.034
+     - 0.970 / 1.558 / +0.588
+     - 0.658 / 1.008 / +0.350
      - ``m_axis_tready``
    * - Register port in
      - Setup
-     - 0.027 / 9.713 / +9.686
-     - 0.023 / 9.963 / +9.940
-     - 0.009 / 10.105 / +10.096
-     - ``reg_addr[10]`` (slow), ``reg_wdata[4]`` (typical, fast)
+     - 0.033 / 9.592 / +9.559
+     - 0.022 / 9.888 / +9.866
+     - 0.005 / 10.056 / +10.051
+     - ``reg_addr[9]``
    * - Register port in
      - Hold
-     - 0.248 / 0.637 / +0.389
-     - 0.158 / 0.387 / +0.229
-     - 0.104 / 0.245 / +0.141
-     - ``reg_addr[11]``
+     - 0.363 / 0.758 / +0.395
+     - 0.232 / 0.462 / +0.230
+     - 0.155 / 0.294 / +0.139
+     - ``reg_addr[6]``
    * - Register port out
      - Clock to output, max
-     - 1.491 / 11.087 / +9.596
-     - 0.937 / 10.837 / +9.900
-     - 0.620 / 10.695 / +10.075
-     - ``reg_ack``
+     - 2.312 / 11.208 / +8.896
+     - 1.426 / 10.912 / +9.486
+     - 0.914 / 10.744 / +9.830
+     - ``reg_rdata[18]`` (slow, fast), ``reg_rdata[30]`` (typical)
    * - Register port out
      - Clock to output, min
-     - 1.287 / 0.737 / +0.550
-     - 0.822 / 0.487 / +0.335
-     - 0.555 / 0.345 / +0.210
-     - ``reg_rdata[18]``
+     - 1.401 / 0.858 / +0.543
+     - 0.895 / 0.562 / +0.333
+     - 0.602 / 0.394 / +0.208
+     - ``reg_rdata[8]``
 
-Every port meets its budget at every corner. The smallest margin is the hold of ``s_axis_tdata[57]``
-at the fast corner (+0.129 ns), followed by the hold of ``reg_addr[11]`` at the fast corner
-(+0.141 ns). Setup and the longest clock-to-output keep at least 1.167 ns, the setup margin of
-``m_axis_tready`` at the slow corner. The hold margins bound the skew that the chip's own registers
-on these paths may have against the block's mean arrival.
+Every port meets its budget at every corner. The smallest margin is the hold of ``reg_addr[6]`` at
+the fast corner (+0.139 ns), followed by the hold of ``s_axis_tdata[12]`` at the fast corner
+(+0.186 ns). Setup and the longest clock-to-output keep at least 0.279 ns, the setup margin of
+``m_axis_tready`` at the slow corner, which the enable of the output unit's front clock gate
+(``u_output.u_front_gate``) sets. The hold margins bound the skew that the chip's own registers on
+these paths may have against the block's mean arrival.
 
 Two things change these figures in the chip's timer. A timer adds each output pin's own
 capacitance (about 3 fF) to the load, which lengthens clock-to-output by about 0.01 ns. A timer that
@@ -367,7 +397,7 @@ Resets
      - ``clk``
      - 160 ns
      - Two or three ``clk`` cycles in the synchronizer, then the memory clear (512 cycles,
-       4.0 us) with ``s_axis_tready`` low. ``weights_invalid`` stays set until a weight packet
+       3.6 us) with ``s_axis_tready`` low. ``weights_invalid`` stays set until a weight packet
        completes.
    * - ``reg_rst_n``
      - ``reg_clk``
@@ -383,7 +413,7 @@ reset can later be used alone, and the interface document (section "Where reques
 outcome. ``test_mode`` bypasses the synchronizers and must be low in functional mode, as must
 ``scan_en``.
 
-From release 1.3 the status copy of the register port is reset by a synchronizer on ``reg_clk``
+As in release 1.3, the status copy of the register port is reset by a synchronizer on ``reg_clk``
 whose raw reset is ``reg_rst_n`` and whose first stage takes the register domain's view of
 ``rst_n`` (specification, section "Reset scheme"), so ``rst_n`` also reaches a ``reg_clk``
 synchronizer. A ``STATUS`` read after either reset waits, for at most 20 ``reg_clk`` cycles once
@@ -406,7 +436,7 @@ Register port
 
 The host raises ``reg_req`` with the address, direction and data, and holds them until ``reg_ack``
 is high for one cycle. An access normally takes three ``reg_clk`` cycles, and a configuration write
-that meets an apply crossing to the core waits up to 8 more. From release 1.3 a ``STATUS`` read
+that meets an apply crossing to the core waits up to 8 more. As in release 1.3, a ``STATUS`` read
 after a reset waits for the first status copy, up to 20 ``reg_clk`` cycles once both resets are
 high, and for as long as ``clk`` is stopped, so a bus timeout must allow for that and ``clk`` must run
 whenever the host may read ``STATUS`` after a reset. Configuration is written to shadow
@@ -429,9 +459,10 @@ Scan
 ----
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14 are
-clocked by ``clk`` and chain 15 by ``reg_clk``. ``scan_en`` selects shift, and ``test_mode`` bypasses
-the reset synchronizers and holds BIST off. The tester's inputs and outputs are timed at 10 ns, a
-quarter of the 40 ns shift period.
+clocked by ``clk`` and hold 18,503 flops, from 1,192 to 1,485 a chain, the 244 spare flops among
+them. Chain 15 is clocked by ``reg_clk`` and holds 271 flops. ``scan_en`` selects shift, and
+``test_mode`` bypasses the reset synchronizers and holds BIST off. The tester's inputs and outputs
+are timed at 10 ns, a quarter of the 40 ns shift period.
 
 A unit gate clocks only leaf gates and control registers whose own loads it covers, so a stuck-at-1
 fault on a unit gate's enable, or on one input of the OR that forms it, changes nothing that a
@@ -441,45 +472,48 @@ list of untestable faults.
 Spare cells
 -----------
 
-Release 1.2 carries 122 clusters of spare cells for a later fix in the metal layers alone
-(floorplan and clocking, section "Spare cells"). Each cluster is named ``spare_N_*`` and holds
-``inv1``, ``inv2``, ``buf2``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``mux2`` and ``flop``
-(``sg13g2_dfrbpq_1``), whose inputs are tied low by ``tie0`` to ``tie2`` (nets ``spare_N_low0`` to
-``low2``). The flop's reset is tied high by ``tiehi`` (net ``spare_N_high``), and its clock is tied
-low, so a fix connects its clock to the nearest leaf of the right clock tree. An unused spare flop is
-in no scan chain. A fix takes a spare's input off its tie net, connects the spare's pins, and routes
-only the nets it touched. The gates are ``dont_touch``, so a fix clears that flag first.
+The block carries 122 clusters of spare cells for a later fix in the metal layers alone (floorplan
+and clocking, section "Spare cells"). The cells of cluster N are named ``spare_N_*``. Each cluster
+holds ``inv1``, ``inv2`` and ``inv3`` (``sg13g2_inv_1``, ``inv_2`` and ``inv_1``), ``buf1`` and
+``buf2`` (``sg13g2_buf_2``), ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``mux1`` and ``mux2``, and
+two scan flops, ``flop`` (``sg13g2_sdfrbp_1``) and ``flopset`` (``sg13g2_sdfbbp_1``). The inputs
+are tied low by ``tielow0`` to ``tielow3`` (nets ``spare_N_low0`` to ``low3``, the flops' data on
+``low3``), and the flops' reset and set by ``tiehigh0`` (net ``spare_N_high0``). The 18 cells stand
+on two abutting rows and are fixed in place.
 
-The table gives each cluster's centre as placed in run r14 and the distance from it of its farthest
-cell (``doc/spare_clusters.csv``, written by the ECO's placement step and copied by ``make
-eco-records``). Every register of the block lies within 142.7 um of a cluster centre. Clusters 0 to
-121 run row by row from the south-west corner, on a grid of 200 um, and clusters that fell on a
-macro stand on the nearest row, in the memory channels or beside them.
+The spare flops are clocked by ``clk`` from a leaf of the clock tree and sit in the ``clk`` scan
+chains, so they already have their clock, their scan enable and their place in a chain. A fix takes
+a spare's input off its tie net, connects the spare's pins, and routes only the nets it touched. A
+flop put to use keeps its clock and its scan connections, so every chain keeps its length and order.
+The gates are ``dont_touch``, so a fix clears that flag first.
 
-Release 1.3 uses the nine logic cells of cluster 48 for its fix, all in the metal layers (table
-below, ``doc/spares_used.csv``, written by the change's mapping step and copied by ``make
-eco2-records``). Cluster 48 keeps only its tie cells, and the other 121 clusters are untouched, which
-leaves 1,577 spare cells, 1,089 of them logic cells. The used flop, ``spare_48_flop``, is now the status copy's valid flag. It is
-a scan cell through ``spare_48_mux2`` on ``scan_en`` and sits in chain 15, which is one flop longer
-(271 flops), between ``u_regs.gen_zone[3].start_q[0]`` and ``u_regs.gen_zone[3].end_q[2]``.
+The table gives each cluster's centre in die coordinates, the mean of its 18 cells' centres in the
+routed layout (``doc/spare_clusters.csv``, written by ``scripts/spare_clusters.py`` from
+``build/flow/final.def`` and the kit's cell LEF, given with ``--lef``). Every cell of a cluster lies
+within 24.7 um of its centre. Clusters 0 to 121 run row by row from the south-west corner, on a grid
+of 200 um. A cluster whose node fell on a macro, a pin strip or the edge of a channel fence stands
+on the nearest pair of rows that holds it wholly inside or outside the fence, so some clusters sit
+in the memory channels. The median
+register lies 77 um from the nearest cluster (``make spare-report``). Sixteen registers of lane 9,
+in the gap between P1 and W3 at the north edge, lie farther than 150 um from every cluster, up to
+199 um.
 
-.. csv-table:: Spare cells used by release 1.3
-   :file: spares_used.csv
-   :header-rows: 1
+The spares take 2,196 cells, 1.8% of the routed cells and 1.5% of their area. Release 2.0 uses none
+of them.
 
-.. csv-table:: Spare clusters of release 1.2
+.. csv-table:: Spare clusters of release 2.0
    :file: spare_clusters.csv
    :header-rows: 1
-   :widths: 15 20 20 15 20
+   :widths: 20 40 40
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the routed block into ``build/flow/views``, and
-``make views-update`` copies the abstract and the timing views of both modes into ``views/``, where
-they are committed. The files of run r13 (release 1.1) are these. Release 1.2 hands off the views of
-its changed layout (run r14), which ``make eco-views`` writes into ``build/eco/views``, with the
-committed copies in ``views/eco1/`` under the same names. Only release 1.2 has the scan switch views.
+``make views-update`` copies the abstract and the timing views of the functional, shift and scan
+switch modes into ``views/``, where they are committed. The files of release 2.0 are these. The
+views of releases 1.1 to 1.3 stay at their release commits, and ``views/mdfe_v1.3.lef`` keeps the
+abstract of 1.3, against which the abstract check holds the pins and outline of 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +532,8 @@ committed copies in ``views/eco1/`` under the same names. Only release 1.2 has t
      - Timing view at the fast corner, 1.32 V, with the cells at -40 C and the SRAMs at -55 C
    * - ``views/mdfe_shift_slow.lib``, ``mdfe_shift_typ.lib``, ``mdfe_shift_fast.lib``
      - Timing views of scan shift at the same three corners
-   * - ``views/eco1/mdfe_scan_slow.lib``, ``mdfe_scan_typ.lib``, ``mdfe_scan_fast.lib``
-     - Timing views of the switch between shift and capture at the same three corners (release 1.2)
+   * - ``views/mdfe_scan_slow.lib``, ``mdfe_scan_typ.lib``, ``mdfe_scan_fast.lib``
+     - Timing views of the switch between shift and capture at the same three corners
    * - ``build/flow/views/final.v``
      - Routed netlist, without the filler cells
    * - ``build/flow/views/final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
@@ -520,8 +554,11 @@ count its own driver twice.
 
 Every timing view gives the die area as the area of the cell, 5,154,049.958 um2 (3,185.76 x
 1,617.84 um), because that is what the block takes from the chip. The view writer gives the sum of
-the cell areas instead (4,839,367.19 um2 in run r13), and ``make views`` replaces it with the area of
-the routed layout's die box.
+the cell areas instead (4,839,367.19 um2 in run r13 of release 1.1, not logged for release 2.0), and
+``make views`` replaces it with the area of the routed layout's die box.
+
+The functional view of the slow corner gives ``clk`` a minimum period of 6.799 ns, 0.145 ns under
+its period, which is the worst setup slack of the routed layout at that corner.
 
 The shift views name their libraries ``mdfe_shift_slow``, ``mdfe_shift_typ`` and
 ``mdfe_shift_fast``, and the cell in them is ``mdfe``, as in the functional views. A chip therefore
@@ -532,7 +569,7 @@ stay in the shift constraints (both clocks at 40 ns, 10 ns outside for every sca
 The views leave out the following, and the chip must carry it where it applies:
 
 * The view writer drops path exceptions with ``-through`` or ``-to``. The bounds of one ``clk``
-  period (7.8125 ns, clock latency ignored) on ``bist_done``, ``bist_fail`` and ``scan_out[15:0]``
+  period (6.944 ns, clock latency ignored) on ``bist_done``, ``bist_fail`` and ``scan_out[15:0]``
   are therefore missing from the functional views, and the chip must apply them itself. In the
   shift views the dropped exceptions are the bounds between ``clk`` and ``reg_clk``, which no scan
   chain crosses.
@@ -555,9 +592,9 @@ Scan ports of the shift views
 
 Every ``scan_in`` pin has setup and hold arcs to its chain's clock, ``clk`` for chains 0 to 14 and
 ``reg_clk`` for chain 15, and every ``scan_out`` pin has clock-to-output arcs from it. We checked the
-shift views of run r13 against the tester's budgets in the same way as the functional ports in "Port
-timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arrivals and a load of
-30 fF on every output. Each corner gives the view's worst value, the limit and the margin, in ns.
+shift views of release 2.0 against the tester's budgets in the same way as the functional ports in
+"Port timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arrivals and a load
+of 30 fF on every output. Each corner gives the view's worst value, the limit and the margin, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -571,56 +608,56 @@ timing of the views", with T = 40 ns, u = 1.2 ns, B = 10 ns, the same mean arriv
      - Worst port
    * - ``scan_in[14:0]``
      - Setup
-     - -0.918 / 26.452 / +27.370
-     - -0.609 / 27.329 / +27.938
-     - -0.404 / 27.836 / +28.240
-     - ``scan_in[10]`` (slow), ``scan_in[3]`` (typical, fast)
+     - -1.017 / 26.235 / +27.252
+     - -0.713 / 27.192 / +27.905
+     - -0.505 / 27.742 / +28.247
+     - ``scan_in[2]`` (slow), ``scan_in[13]`` (typical, fast)
    * - ``scan_in[14:0]``
      - Hold
-     - 2.061 / 2.298 / +0.237
-     - 1.265 / 1.421 / +0.156
-     - 0.795 / 0.914 / +0.119
-     - ``scan_in[2]``
+     - 1.791 / 2.515 / +0.724
+     - 1.147 / 1.558 / +0.411
+     - 0.767 / 1.008 / +0.241
+     - ``scan_in[14]`` (slow, fast), ``scan_in[6]`` (typical)
    * - ``scan_out[14:0]``
      - Clock to output, max
-     - 4.458 / 31.148 / +26.690
-     - 2.731 / 30.271 / +27.540
-     - 1.742 / 29.764 / +28.022
+     - 4.347 / 31.365 / +27.018
+     - 2.666 / 30.408 / +27.742
+     - 1.706 / 29.858 / +28.152
      - ``scan_out[13]``
    * - ``scan_out[14:0]``
      - Clock to output, min
-     - 2.964 / 2.398 / +0.566
-     - 1.874 / 1.521 / +0.353
-     - 1.247 / 1.014 / +0.233
-     - ``scan_out[5]``
+     - 3.193 / 2.615 / +0.578
+     - 2.018 / 1.658 / +0.360
+     - 1.349 / 1.108 / +0.241
+     - ``scan_out[6]``
    * - ``scan_in[15]``
      - Setup
-     - 0.016 / 28.113 / +28.097
-     - 0.012 / 28.363 / +28.351
-     - -0.001 / 28.505 / +28.506
+     - -0.086 / 27.992 / +28.078
+     - -0.055 / 28.288 / +28.343
+     - -0.046 / 28.456 / +28.502
      -
    * - ``scan_in[15]``
      - Hold
-     - 0.223 / 0.637 / +0.414
-     - 0.151 / 0.387 / +0.236
-     - 0.102 / 0.245 / +0.143
+     - 0.340 / 0.758 / +0.418
+     - 0.226 / 0.462 / +0.236
+     - 0.153 / 0.294 / +0.141
      -
    * - ``scan_out[15]``
      - Clock to output, max
-     - 1.621 / 29.487 / +27.866
-     - 1.011 / 29.237 / +28.226
-     - 0.665 / 29.095 / +28.430
+     - 1.924 / 29.608 / +27.684
+     - 1.198 / 29.312 / +28.114
+     - 0.782 / 29.144 / +28.362
      -
    * - ``scan_out[15]``
      - Clock to output, min
-     - 1.566 / 0.737 / +0.829
-     - 0.973 / 0.487 / +0.486
-     - 0.645 / 0.345 / +0.300
+     - 1.859 / 0.858 / +1.001
+     - 1.151 / 0.562 / +0.589
+     - 0.757 / 0.394 / +0.363
      -
 
 Every scan port meets the tester's budget at every corner. Setup and the longest clock-to-output
-keep more than 26 ns, and the hold of ``scan_in[2]`` at the fast corner has the smallest margin
-(+0.119 ns).
+keep more than 27 ns, and the hold of ``scan_in[15]`` at the fast corner has the smallest margin
+(+0.141 ns).
 
 Scan enable of the scan switch views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,14 +665,14 @@ Scan enable of the scan switch views
 The scan switch views (``mdfe_scan_slow``, ``mdfe_scan_typ`` and ``mdfe_scan_fast``, cell ``mdfe``)
 are written from the shift constraints with ``scan_en`` left free and ``test_mode`` still held
 high, so ``scan_en`` has setup and hold arcs to ``clk`` and to ``reg_clk`` for the tester's switch
-between shift and capture. It reaches the scan enables of 18,259 ``clk`` flops and 268 ``reg_clk``
-flops and the test enables of 195 clock gates. The gates set the setup arcs, because their clock
-pins sit early in the tree, and the flops set the hold arcs. Every other arc equals the shift view's
-within 0.4 ps (the flops' clock-to-output now also takes its arc for a low scan enable), so a chip
-can read these views in place of the shift views. The table gives the view's value, the limit and
-the margin in ns, found as in "Scan ports of the shift views" with the tester's 10 ns outside on
-each clock. The figures are those of the views written in the same way from the layout of run r13,
-before the change of release 1.2, which added two ``reg_clk`` flops far from these paths.
+between shift and capture. It reaches the scan enables of 18,503 ``clk`` flops, the spare flops
+among them, and 271 ``reg_clk`` flops, and the test enables of 195 clock gates. The gates set the
+setup arcs, because their clock pins sit early in the tree, and flops set the hold arcs (on ``clk``
+a spare flop). Every other arc equals the shift view's within 0.4 ps (the flops' clock-to-output now
+also takes its arc for a low scan enable), except the late clock-to-output of ``m_axis_tdata[61]``
+at the slow corner, which is 3 ps longer. A chip can therefore read these views in place of the
+shift views. The table gives the view's value, the limit and the margin in ns, found as in "Scan
+ports of the shift views" with the tester's 10 ns outside on each clock.
 
 .. list-table::
    :header-rows: 1
@@ -649,28 +686,28 @@ before the change of release 1.2, which added two ``reg_clk`` flops far from the
      - Set by
    * - ``clk``
      - Setup
-     - 1.608 / 26.452 / +24.844
-     - 0.976 / 27.329 / +26.353
-     - 0.611 / 27.836 / +27.225
-     - Clock gate ``u_lane_gate``
+     - 3.577 / 26.235 / +22.658
+     - 2.048 / 27.192 / +25.144
+     - 1.188 / 27.742 / +26.554
+     - Clock gate ``gen_lane[11].u_lane.u_gate_ring``
    * - ``clk``
      - Hold
-     - 1.760 / 2.298 / +0.538
-     - 1.033 / 1.421 / +0.388
-     - 0.617 / 0.914 / +0.297
-     - Flops ``u_hist_mem_1.rdata``
+     - 1.494 / 2.515 / +1.021
+     - 1.027 / 1.558 / +0.531
+     - 0.743 / 1.008 / +0.265
+     - Spare flop ``spare_84_flopset``
    * - ``reg_clk``
      - Setup
-     - 1.667 / 28.113 / +26.446
-     - 1.043 / 28.363 / +27.320
-     - 0.683 / 28.505 / +27.822
+     - 3.188 / 27.992 / +24.804
+     - 1.892 / 28.288 / +26.396
+     - 1.150 / 28.456 / +27.306
      - Clock gate ``u_regs.u_status_copy_gate``
    * - ``reg_clk``
      - Hold
-     - -0.764 / 0.637 / +1.401
-     - -0.489 / 0.387 / +0.876
-     - -0.331 / 0.245 / +0.576
-     - Flops ``u_regs.gen_zone[5]``
+     - -0.856 / 0.758 / +1.614
+     - -0.480 / 0.462 / +0.942
+     - -0.285 / 0.294 / +0.579
+     - Flops ``u_regs.rdata_q``
 
 The abstract is a block of 3,185.76 x 1,617.84 um with its origin at the die's south-west corner,
 on the site CoreSite. It contains:

@@ -29,7 +29,7 @@ AXI4-Stream handshake needs the current cycle's ready.
      - in
      - 1
      - 
-     - Core clock, 128 MHz (7.8125 ns).
+     - Core clock, 144 MHz (6.944 ns).
    * - ``rst_n``
      - in
      - 1

@@ -6,8 +6,9 @@ range-Doppler cubes from the FFT engine, forms eight seat-zone beams for every c
 Doppler power profile per zone, and at the end of each frame reports smoothed power, Doppler
 centroid and Doppler spread for each zone. For every eighth Doppler bin it also accumulates the
 16 x 16 channel covariance of the cell's cabin row, which the host can read out together with the
-last four frames of profiles. The block is one flat hard macro in IHP SG13G2 at 128 MHz, with
-twelve SRAM macros. Ports, registers and packet formats are in the interface document.
+last four frames of profiles. The block is one flat hard macro in IHP SG13G2 with twelve SRAM
+macros, and release 2.0 runs its core clock at 144 MHz. Ports, registers and packet formats are in
+the interface document.
 
 Arithmetic
 ----------
@@ -537,15 +538,16 @@ two edges after ``core_seen_rst_n`` falls, and never in the middle of a cycle (d
 After a core reset they are released one edge after ``core_reset_q`` falls, and the read hold of
 section "Register port" covers that edge. With ``test_mode`` high the bypass passes both reset pins as
 in 1.2, through the AND gate that fed the synchronizer's raw reset in 1.2 and now feeds the bypass
-alone. The change is made in the metal layers alone, on the spare cells of 1.2.
+alone. Release 1.3 made this change in the metal layers alone, on the spare cells of 1.2, and release
+2.0 has it in the RTL.
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit b2fd0ba, the last change to ``rtl/``, once the routed layout and the
-sign-off reports called for no further change. The outline was fixed at the same point (section
-"Floorplan and clocking"). From then on an RTL change needs a reason from a report, a review or a
-failing test, given in its commit message.
+The RTL was frozen at commit b2fd0ba, once the routed layout and the sign-off reports called for no
+further change. The outline was fixed at the same point (floorplan and clocking, section "Outline").
+From then on an RTL change needs a reason from a report, a review or a failing test, given in its
+commit message.
 
 Release 1.1 changed the RTL once, at commit 6e0aa61, for the clock gating of section "Clock
 gating". The reason was the clock-tree power report of the 1.0 layout (run r13), and the change
@@ -553,13 +555,21 @@ went through the design review (rows P1 to P6). The function is that of release 
 unchanged and passes with the same frame cycles, and a lockstep bench compares every unit's outputs
 with the 1.0 RTL in every run.
 
-Release 1.2 leaves ``rtl/`` as it was in 1.1, so that make still rebuilds the 1.1 layout. Its one
-change, the status copy's reset of section "Reset scheme", is a patch in ``eco/`` that make applies to
-a copy of the RTL and carries into the routed layout of 1.1 as an engineering change order. The reason
-was the synthesis warning on that reset and the reset-structure check that confirms it.
+Release 1.2 left ``rtl/`` as it was in 1.1, so that make still rebuilt the 1.1 layout. Its one
+change, the status copy's reset of section "Reset scheme", was a patch in ``eco/`` that make applied
+to a copy of the RTL and carried into the routed layout of 1.1 as an engineering change order. The
+reason was the synthesis warning on that reset and the reset-structure check that confirms it.
 
-Release 1.3 leaves ``rtl/`` as it was in 1.1 as well. Its change, the status reads after a reset of
-section "Register port", is a second patch in ``eco/`` that make applies on top of the first, to a
-copy of the RTL and the bench. The reasons were rows E1 and E2 of the design review of release 1.2, and row
-E3. The change is carried into the routed layout of 1.2 in the metal layers alone, on the spare cells
-that 1.2 placed, so no cell is added, moved or removed.
+Release 1.3 left ``rtl/`` as it was in 1.1 as well. Its change, the status reads after a reset of
+section "Register port", was a second patch in ``eco/`` that make applied on top of the first, to a
+copy of the RTL and the bench. The reasons were rows E1 and E2 of the design review of release 1.2,
+and row E3. The change was carried into the routed layout of 1.2 in the metal layers alone, on the
+spare cells that 1.2 placed, so no cell was added, moved or removed.
+
+Release 2.0 changes the RTL at commit 3413069, where both patches of ``eco/`` are folded into
+``rtl/mdfe_regs.sv`` and ``rtl/mdfe_reset_sync.sv``. The RTL then describes the register port of
+release 1.3, and every other unit is as in 1.1. The reason is the 144 MHz speed grade, which needs a
+new layout from synthesis on, so the two fixes go into the RTL instead of being carried from layout
+to layout as engineering change orders. The function is that of release 1.3. The bench passes
+at 6.944 ns with 74,801 cycles a frame, and the lockstep bench, whose reference now carries the
+same two fixes, finds no mismatch in its 13 runs.

@@ -109,3 +109,8 @@ $(BUILD)/reports/spares.rpt: scripts/report_spares.py $(BUILD)/final.def flow/se
 	python3 -B scripts/report_spares.py --def $(BUILD)/final.def --lef $(CELL_LEF) $(MACRO_LEFS) --settings flow/settings.tcl \
 	    --report $@
 	cat $@
+
+# Cluster places of the integration notes, generated from the routed layout
+.PHONY: spare-clusters
+spare-clusters: scripts/spare_clusters.py scripts/report_spares.py $(BUILD)/final.def $(CELL_LEF)
+	python3 -B scripts/spare_clusters.py --def $(BUILD)/final.def --lef $(CELL_LEF) --output doc/spare_clusters.csv
