@@ -174,6 +174,37 @@ Runs
      - 0 (router and deck)
      - 2.17
      - ``r15_eco2.rst``
+   * - r16
+     - db8d7d4
+     - Release 2.0 at 144 MHz: first placement, and five global routes (the last met setup and hold
+       on the global routes)
+     - +0.018 (global route, try 5)
+     - 0.000
+     - +0.100
+     - 788 (try 5; 926, 85, 671 before)
+     - 
+     - 2.19
+     - ``r16_first_placement_144.rst``
+   * - r17
+     - db8d7d4
+     - Release 2.0: first detailed route and extraction
+     - -0.018
+     - -0.234
+     - +0.068
+     - 788
+     - 0 (router)
+     - 2.21
+     - ``r17_first_route_144.rst``
+   * - r18
+     - cbc9334
+     - Release 2.0: macro buffers sized toward 0.85 ns on the routed wires, views, whole sign-off
+     - +0.095 (sign-off)
+     - 0.000
+     - +0.063 (sign-off)
+     - 788
+     - 0 (router); deck not finished
+     - 2.21
+     - ``r18_closed_144.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08

@@ -101,7 +101,7 @@ foreach line [split [read $file] \n] {
         continue
     }
     set parts [split $key :]
-    if {[string match [lindex $parts 0] mdfe] && [lindex $parts 1] eq "slack"} {
+    if {[string match [lindex $parts 0] mdfe-144] && [lindex $parts 1] eq "slack"} {
         lappend pending [expr {[llength $parts] > 2 ? [join [lrange $parts 2 end] :] : "*"}]
     }
 }

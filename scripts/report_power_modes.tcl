@@ -58,7 +58,8 @@ proc annotate {activity} {
         if {[llength $net_pins]} {
             set_power_activity -pins $net_pins -density $rate -duty $duty
             incr pins [llength $net_pins]
-            if {$rate > 0 && [llength $::samples] < 40} {
+            # Many pins, since in the 2.0 netlist none of the first forty read back an activity set here
+            if {$rate > 0 && [llength $::samples] < 2000} {
                 lappend ::samples [lindex $net_pins 0] $rate
             }
         }
@@ -160,7 +161,9 @@ foreach {mode plusargs folder} $::env(POWER_RUNS) {
     } else {
         lassign $window first from last to
         set expected [expr {$to - $from - $::env(POWER_SETTLE_NS)}]
-        if {abs($duration - $expected) > 1.0} {
+        # The recorded window ends on a clock edge, up to half a clk period (3.47 ns at 144 MHz) from the
+        # requested time
+        if {abs($duration - $expected) > 4.0} {
             error "$mode: activity over [format %.1f $duration] ns, window of $expected ns"
         }
         set span "$first + $::env(POWER_SETTLE_NS) .. $last, [expr {$from + $::env(POWER_SETTLE_NS)}] .. $to ns"
