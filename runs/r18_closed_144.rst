@@ -55,8 +55,7 @@ spare flops.
 Sign-off
 --------
 
-The recording run (``signoff run signoff/mdfe-144.toml --record -j 8``) had passed 27 checks when this
-record was written, 73 minutes in::
+The recording run (``signoff run signoff/mdfe-144.toml --record -j 8``) ended after 148 minutes::
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  rebuilt      10 of 10 items passed, 10 s
@@ -73,6 +72,11 @@ record was written, 73 minutes in::
     PASS  macros       11 of 11 items passed, 3372 s
     PASS  ir           2 of 2 items passed, 4123 s
     PASS  gatesim      24 of 24 items passed, 4368 s
+    PASS  mutants      2 of 2 items passed, 4891 s
+    PASS  drc          3 of 3 items passed, 8344 s
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail power_mw: 125.48 (at most 125)
+    SIGNOFF FAIL mdfe-144 (not signed off): 29 passed; failed: goals; not applicable: frozen, levels, faults, record
 
 The worst slacks in its timing reports (``timing/MODE/CORNER``), in ns::
 
@@ -87,11 +91,10 @@ Its power step sums 125.48 mW over the instances at the workload, 0.48 mW over t
 between frames, of which the clock takes 5.13 mW, against 2.7 mW idle in release 1.1. The 244 spare
 flip-flops are clocked in every cycle, where those of 1.2 and 1.3 had their clock tied low.
 
-Not finished or not met
------------------------
+Not met
+-------
 
-* The DRC with the deck's extra rules and the mutant check of the recording run had not finished,
-  so the run has no verdict and ``runs/signoff.csv`` no row of release 2.0.
-* The power goal (125 mW) is missed by 0.48 mW and listed in ``tb/pending``; the idle target of
-  4 mW is missed.
+* The power goal (125 mW) is missed by 0.48 mW, so the run ended ``SIGNOFF FAIL``. The goal was put on
+  ``tb/pending`` while the run was going, after it had read the list, so no run has yet shown it as
+  ``SIGNOFF OPEN``. The idle target of 4 mW is missed.
 * The release run and ``make signoff`` from a clean clone were not run.

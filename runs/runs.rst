@@ -73,7 +73,7 @@ Runs
      - 0.000
      - -0.131 (shift mode)
      - 
-     - 0 (router); deck not finished
+     - 0 (router and deck)
      - 2.05
      - ``r05_whole_signoff.rst``
 
@@ -202,7 +202,7 @@ Runs
      - 0.000
      - +0.063 (sign-off)
      - 788
-     - 0 (router); deck not finished
+     - 0 (router and deck)
      - 2.21
      - ``r18_closed_144.rst``
 
