@@ -26,7 +26,8 @@ Rows T1 to T10 come from the review of the 144 MHz speed grade of release 2.0, g
 requirements, the specification, the timing plan (floorplan and clocking, section "Timing margins"),
 the constraints and the layout's reports at the global route of the third attempt in run r16. It timed the global-routed
 layout at both corners with the flow's corner setup and worked the macros' Liberty tables against the
-new period. It did not see the detailed-routed or extracted timing.
+new period. It did not see the detailed-routed or extracted timing. Row T11 was found by the power
+figures of run r18, not by a review.
 
 Runs named in the last column, such as ``stalls``, are runs of the top-level testbench.
 
@@ -430,3 +431,13 @@ Runs named in the last column, such as ``stalls``, are runs of the top-level tes
      - Fault in the document
      - They describe the 144 MHz grade of release 2.0.
      - None
+   * - T11
+     - The spare-cell plan clocked the 244 spare flip-flops from the free ``clk`` tree in every
+       cycle, so that the flush could shift through them. With the free tree to them they drew about
+       5 mW: 8.07 mW idle against the 4 mW target, and 125.48 mW at the workload against 125 mW
+       (run r18).
+     - Fault
+     - The spare flip-flops hang behind a clock gate of their own, whose test enable is ``scan_en``
+       and whose enable is a register with its data tied low (floorplan and clocking, section
+       "Spare cells").
+     - ``make power-modes``; the sign-off's power check and goal; ``make scan-flush``

@@ -352,7 +352,11 @@ registers. Each read register bank sits behind its wrapper's read gate, and thos
 0.2 to 0.8 ns later than the mean, so a lead against the mean gave some macros far more than they
 needed and others too little. Each macro buffer has a tap net of its own: four macro buffers on one
 tap net slowed it by up to 0.6 ns between the tree and the global route, and took the lead of W4
-down to 0.27 ns.
+down to 0.27 ns. Among the taps tried, one that gives at least 0.55 ns is taken before a closer one
+that gives less, since a slower cell can take lead away but nothing adds it. The repair and
+legalisation that follow the tree moved some leads by up to 0.45 ns on the same tap (run r19, try
+2, W2 from 0.97 to 0.52 ns), so the tree stage measures every lead again at its end and hangs each macro
+whose lead fell under 0.75 ns again, on the taps as they then stand.
 
 The lead costs setup on the macro inputs, because they are captured that much earlier than the
 read registers. The addresses and write data have several nanoseconds to spare. The enables
@@ -517,10 +521,20 @@ flip-flop with reset (``sdfrbp_1``, which also gives Q_N) and one with set and r
 the flip-flops' reset and set pins are tied high by a ``tiehi``, which makes 18 cells a cluster. The
 cells stand side by side on two abutting rows, half of them on each, and are fixed in place.
 
-The spare flip-flops are clocked by ``clk``, with their data tied low, and the scan stitch puts them
-on the ``clk`` chains, so the scan flush shifts through them. A fix that uses one takes its data off
-the tie and leaves it on its chain. The gates are ``dont_touch``, so that repair never takes them.
-The flip-flops are left free of it, since the tree builder stops on a ``dont_touch`` flip-flop.
+The spare flip-flops have their data tied low, and the scan stitch puts them on the ``clk`` chains,
+so the scan flush shifts through them. Their clock comes through one clock gate of their own,
+``spare_clock_gate`` (``slgcp_1``), whose test enable is ``scan_en`` and whose enable is a register
+of its own, ``spare_clock_gate_enable`` (a plain ``dfrbpq_1``), on the gate's clock net, with its
+data tied low and off the chains: the spare flip-flops are clocked in shift and hold still in functional mode once the
+register has loaded its first zero. A tie cell on the enable makes the gated clock a constant in the
+functional mode's timing, where ``scan_en`` is held low, and left 377 scan inputs behind the spare
+flip-flops unconstrained (run r19, try 1). The register placed before the tree moved the layout so
+far that it did not close (tries 2 and 3), so the flow ties the enable low until its last stage,
+which adds the register beside the gate on the routed layout. Clocked in every cycle, they and the free tree to them drew about 5 mW of the 8.07 mW idle
+figure and put the workload 0.48 mW over its goal (run r18). A fix that uses one takes its data off
+the tie, leaves it on its chain, and moves its clock pin to a leaf net of the logic that it joins.
+The gates are ``dont_touch``, so that repair never takes them. The flip-flops are left free of it,
+since the tree builder stops on a ``dont_touch`` flip-flop.
 
 A fix must reach its cluster with short wires, so every register should lie within about 150 um of
 one. The clusters stand on a square grid, and the farthest point from a grid of pitch p is p / sqrt(2)

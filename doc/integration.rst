@@ -20,7 +20,8 @@ Release 2.0 is the 144 MHz speed grade of the block. For the chip, these things 
   "Clocks and timing" and "Hand-off views").
 * The spare cells are a new mix of 18 cells a cluster, and their 244 flip-flops are on the ``clk``
   scan chains, so those chains are longer, and the scan patterns must be generated again from the
-  netlist of 2.0 (sections "Scan" and "Spare cells").
+  netlist of 2.0 (sections "Scan" and "Spare cells"). Their clock passes a clock gate that opens in
+  shift alone, so in functional mode they stand still.
 
 The ports, the pin places and layers, the outline, the metal layers that the block uses, its
 supply pins, the function and the register map are those of release 1.3. The RTL carries the status
@@ -467,7 +468,9 @@ are timed at 10 ns, a quarter of the 40 ns shift period.
 A unit gate clocks only leaf gates and control registers whose own loads it covers, so a stuck-at-1
 fault on a unit gate's enable, or on one input of the OR that forms it, changes nothing that a
 pattern can observe. These faults, about 150, are redundant by design and belong in the ATPG run's
-list of untestable faults.
+list of untestable faults. So do the faults of the spare flops' clock gate enable and of its
+register ``spare_clock_gate_enable``, a plain flop off the chains with its data tied low: in capture
+the spare flops hold what the last shift put in them.
 
 Spare cells
 -----------
@@ -481,10 +484,14 @@ are tied low by ``tielow0`` to ``tielow3`` (nets ``spare_N_low0`` to ``low3``, t
 ``low3``), and the flops' reset and set by ``tiehigh0`` (net ``spare_N_high0``). The 18 cells stand
 on two abutting rows and are fixed in place.
 
-The spare flops are clocked by ``clk`` from a leaf of the clock tree and sit in the ``clk`` scan
-chains, so they already have their clock, their scan enable and their place in a chain. A fix takes
-a spare's input off its tie net, connects the spare's pins, and routes only the nets it touched. A
-flop put to use keeps its clock and its scan connections, so every chain keeps its length and order.
+The spare flops sit in the ``clk`` scan chains, so they already have their scan enable and their
+place in a chain. Their clock comes from ``clk`` through the clock gate ``spare_clock_gate``
+(``sg13g2_slgcp_1``), whose test enable is ``scan_en`` and whose enable is the register
+``spare_clock_gate_enable`` (a plain ``sg13g2_dfrbpq_1`` on the gate's own ``clk`` leaf, data tied
+low, off the chains), over the tree of the net ``spare_clock``: they are clocked in shift and stand still
+in functional mode from the first ``clk`` edge on. A fix takes a spare's input off its tie net, connects the spare's pins, and routes
+only the nets it touched. A flop put to use moves its clock pin from the spare tree to a leaf net of
+the logic that it joins, and keeps its scan connections, so every chain keeps its length and order.
 The gates are ``dont_touch``, so a fix clears that flag first.
 
 The table gives each cluster's centre in die coordinates, the mean of its 18 cells' centres in the

@@ -59,6 +59,94 @@ if {[llength $reset_loads] > 1 || !$reset_buffered} {
         -buffer_name reset_port_buffer -net_name reset_port
     puts "rst_n: a port buffer for [llength $reset_loads] loads"
 }
+# Tie cells beside the macro pins that they hold
+# Repair leaves tie nets alone. One tie cell of C0's wrapper stood far from the BIST mask pin that it holds, and
+# the wire round the macros gave that pin a slew of 0.79 ns at the slow corner, over the SDC's 0.595 ns (run r19,
+# the sign-off's electrical check). A tie cell whose loads are all macro pins, and that stands farther from their
+# centre than tie_reach, goes beside them, just outside the pin strip.
+set tie_reach 40.0
+set ties_moved 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set tie_net ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie_net [$iterm getNet]
+        }
+    }
+    if {$tie_net eq "" || $tie_net eq "NULL"} {
+        continue
+    }
+    set tie_pins {}
+    set tie_macro ""
+    foreach iterm [$tie_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set tie_pins {}
+            break
+        }
+        set tie_macro [$iterm getInst]
+        set box [$iterm getBBox]
+        lappend tie_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {![llength $tie_pins]} {
+        continue
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $tie_pins {lindex $pin 0}]] / [llength $tie_pins]}]
+    set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $tie_pins {lindex $pin 1}]] / [llength $tie_pins]}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $tie_reach} {
+        continue
+    }
+    set macro_box [$tie_macro getBBox]
+    if {$pin_y * $dbu < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set new_y [expr {$pin_y - $pin_keepout - 2 * $row_height}]
+    } else {
+        set new_y [expr {$pin_y + $pin_keepout + 2 * $row_height}]
+    }
+    $inst setLocation [expr {round($pin_x * $dbu)}] [expr {round($new_y * $dbu)}]
+    puts [format "%s: from %.1f %.1f to beside %d pin(s) of %s at %.1f %.1f" [$inst getName] $x $y [llength $tie_pins] \
+        [$tie_macro getName] $pin_x $pin_y]
+    incr ties_moved
+}
+puts "$ties_moved tie cells moved beside the macro pins that they hold"
+
+# Enable register of the spare flops' clock gate
+# The gate's enable is tied low up to here. Timing reads a tied enable as a constant clock in functional mode,
+# where scan_en is held low, and then leaves the scan inputs behind the spare flops unconstrained (run r19, try 1:
+# 377 endpoints). A register on the gate's own clock net, with its data tied low, drives the enable instead, so
+# that the gated clock stays a clock that happens to be held. Added before the tree, the register moved the
+# layout so far that it did not close (run r19, tries 2 and 3), so it is added here beside the gate. It is a plain
+# flop, since a scan flop here would stand on no chain.
+set spare_gate [$block findInst $spare_gate_name]
+set low_net [[$spare_gate findITerm GATE] getNet]
+# The tie net took the enable's name, which the register's own name now needs in the written netlist
+$low_net rename "${spare_gate_name}_low"
+set register [odb::dbInst_create $block [[ord::get_db] findMaster $flop_cell] $spare_enable_name]
+set high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] "${spare_enable_name}_tiehi"]
+set high_net [odb::dbNet_create $block "${spare_enable_name}_high"]
+set enable_net [odb::dbNet_create $block "${spare_enable_name}_q"]
+[$high findITerm L_HI] connect $high_net
+[$register findITerm CLK] connect [[$spare_gate findITerm CLK] getNet]
+[$register findITerm D] connect $low_net
+[$register findITerm RESET_B] connect $high_net
+[$spare_gate findITerm GATE] disconnect
+[$spare_gate findITerm GATE] connect $enable_net
+[$register findITerm Q] connect $enable_net
+set gate_location [$spare_gate getLocation]
+foreach inst [list $register $high] {
+    $inst setLocation [lindex $gate_location 0] [lindex $gate_location 1]
+    $inst setPlacementStatus PLACED
+}
+puts "$spare_enable_name: drives the enable of $spare_gate_name"
+
 join_fences in
 detailed_placement
 check_placement -verbose

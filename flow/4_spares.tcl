@@ -152,10 +152,31 @@ proc tie {index kind} {
     return $net
 }
 
-# Cells of each cluster. Gates have every input tied low. Flops are clocked by clk, with data tied low and
-# reset and set tied high, so that scan stitching puts them on the chains.
+# The spare flops' clock gate. Clocked in every cycle, the 244 spare flops and the free tree to them drew about
+# 5 mW of the 8.07 mW idle and put the workload 0.48 mW over its goal (run r18). Their clock now comes through one
+# gate whose test enable is scan_en: the gated tree runs in shift, so the flush shifts through the spares, and
+# stops in functional mode. Its enable is tied low here and driven by a register of its own from the last stage
+# on (11_eco.tcl), since a tie makes the gated clock a constant in functional mode, where scan_en is held low, and
+# leaves 377 scan inputs behind the spare flops unconstrained (run r19, try 1). With the register placed here,
+# before the tree, the layout did not close (tries 2 and 3). A fix that takes a spare flop into use moves its clock
+# pin to the tree of the logic around it. The gate and its tie cell go to the centre of the clusters, and the
+# placer takes them from there.
 set clock_net [[$block findBTerm clk] getNet]
 set enable_net [[$block findBTerm $scan_enable] getNet]
+set spare_gate [odb::dbInst_create $block [$db findMaster $clock_gate_cell] $spare_gate_name]
+set spare_gate_tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "${spare_gate_name}_tielo"]
+set spare_gate_enable [odb::dbNet_create $block "${spare_gate_name}_enable"]
+set spare_clock_net [odb::dbNet_create $block $spare_clock_name]
+$spare_clock_net setSigType CLOCK
+[$spare_gate_tie findITerm L_LO] connect $spare_gate_enable
+[$spare_gate findITerm GATE] connect $spare_gate_enable
+[$spare_gate findITerm SCE] connect $enable_net
+[$spare_gate findITerm CLK] connect $clock_net
+[$spare_gate findITerm GCLK] connect $spare_clock_net
+set spare_gate_cells [list $spare_gate $spare_gate_tie]
+
+# Cells of each cluster. Gates have every input tied low. Flops are clocked by the spare gate, with data tied low
+# and reset and set tied high, so that scan stitching puts them on the chains.
 set cells_added 0
 set index 0
 foreach cluster $clusters {
@@ -169,7 +190,7 @@ foreach cluster $clusters {
                 continue
             }
             switch -- [$mterm getName] {
-                CLK {$iterm connect $clock_net}
+                CLK {$iterm connect $spare_clock_net}
                 SCE {$iterm connect $enable_net}
                 SCD {}
                 RESET_B - SET_B {$iterm connect [tie $index high]}
@@ -210,6 +231,18 @@ foreach cluster $clusters {
     incr index
 }
 puts "spare cells: $cells_added in [llength $clusters] clusters"
+
+# The spare gate and its tie cell at the centre of the clusters, left to the placer from there
+set xs [lmap cluster $clusters {lindex $cluster 0}]
+set ys [lmap cluster $clusters {lindex $cluster 1}]
+set gate_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set gate_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach inst $spare_gate_cells {
+    $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+puts [format "spare clock gate %s: %d flops, at %.1f %.1f" $spare_gate_name \
+    [llength [lsearch -all -inline -not [lmap iterm [$spare_clock_net getITerms] {$iterm isInputSignal}] 0]] $gate_x $gate_y]
 
 global_connect
 write_db $build/4_spares.odb

@@ -450,6 +450,53 @@ repair_timing -hold_margin $hold_margin
 join_fences
 detailed_placement
 check_placement -verbose
+
+# Macro leads after the repair
+# Repair and legalisation after the taps were chosen moved some leads by up to 0.45 ns on the same tap (run r19:
+# W2 from 0.973 to 0.522 ns, and its reads 17 ps short), and the routed stage can only take lead away. Each macro
+# whose lead fell under macro_clock_lead is hung again, on the taps as they now stand.
+estimate_parasitics -placement
+set taps [clock_taps]
+set rehung 0
+foreach {label buffer} $macro_buffers {
+    set register_mean [read_register_mean $label slow]
+    set sample ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set sample "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set lead [expr {$register_mean - [clock_arrival $sample slow]}]
+    if {$lead >= $macro_clock_lead} {
+        continue
+    }
+    puts [format "%s: lead %.3f ns after the repair, hung again" $label $lead]
+    dict for {tap user} $::macro_taps_used {
+        if {$user eq $label} {
+            dict unset ::macro_taps_used $tap
+        }
+    }
+    unset_dont_touch [$buffer getName]
+    if {[[$buffer getMaster] getName] ne $macro_clock_cell} {
+        replace_cell [$buffer getName] $macro_clock_cell
+    }
+    set lead [hang_macro_clock $label $buffer $taps $register_mean [expr {$macro_clock_lead + $macro_clock_headroom}]]
+    if {$lead > [lindex $macro_clock_window 1] + $macro_clock_headroom} {
+        set lead [size_macro_clock $label $buffer $register_mean]
+    }
+    if {$lead < [lindex $macro_clock_window 0] || $lead > [lindex $macro_clock_window 1] + $macro_clock_headroom} {
+        puts [format "%s: lead %.3f ns stays outside %s and the headroom" $label $lead $macro_clock_window]
+    }
+    set_dont_touch [$buffer getName]
+    incr rehung
+}
+puts "$rehung macro clocks hung again after the repair"
+if {$rehung} {
+    repair_timing -hold_margin $hold_margin
+    join_fences
+    detailed_placement
+    check_placement -verbose
+}
 global_connect
 
 write_db $build/8_cts.odb

@@ -199,8 +199,19 @@ proc hang_macro_clock {label buffer taps register_mean aim} {
         error "$label: no tap of clk within $macro_tap_reach um"
     }
 
-    # The closest try stands
-    set ranked [lsort -real -index 1 [lmap {tap lead} $tried {list $tap [expr {abs($lead - $aim)}] $lead}]]
+    # The closest try stands, among those with at least the window's least lead if there are any: a slower
+    # buffer or a delay cell can take lead away afterwards, but nothing adds it. In run r19 the closest of P1's
+    # tries gave 0.533 ns, under the window, where an earlier tap gave 1.37 ns.
+    set enough [dict filter $tried value *]
+    dict for {tap lead} $tried {
+        if {$lead < [lindex $::macro_clock_window 0]} {
+            dict unset enough $tap
+        }
+    }
+    if {![dict size $enough]} {
+        set enough $tried
+    }
+    set ranked [lsort -real -index 1 [lmap {tap lead} $enough {list $tap [expr {abs($lead - $aim)}] $lead}]]
     lassign [lindex $ranked 0] tap miss lead
     if {[$input getNet] ne $tap} {
         $input disconnect

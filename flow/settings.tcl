@@ -136,6 +136,10 @@ set spare_cells {
     flopset sg13g2_sdfbbp_1
 }
 set spare_scan_cells {sg13g2_sdfrbp_1 sg13g2_sdfbbp_1}
+# The spare flops' clock gate, its enable register (added on the routed layout, data tied low), and its gated clock
+set spare_gate_name spare_clock_gate
+set spare_enable_name spare_clock_gate_enable
+set spare_clock_name spare_clock
 
 # Placement
 set place_density 0.70

@@ -76,7 +76,9 @@ def data_tied(design, flop):
     return kind in ("constant", "none") or (kind == "cell" and bool(TIE.match(design.instances[name][0])))
 
 
-def scan_reason(flop, clock, synchronizer, chain_clocks):
+def scan_reason(flop, clock, synchronizer, chain_clocks, spare_enable):
+    if plain(flop) == spare_enable:
+        return "enable register of the spare flops' clock gate, a plain flop added on the routed layout, data tied low"
     if synchronizer.search(plain(flop)):
         return "synchronizer stage kept off the chains"
     if clock[0] == "port" and clock[1] not in chain_clocks:
@@ -84,12 +86,15 @@ def scan_reason(flop, clock, synchronizer, chain_clocks):
     return None
 
 
-def gate_reason(flop, clock, synchronizer, gated_clocks, spare):
+def gate_reason(flop, clock, synchronizer, gated_clocks, spare, spare_enable):
     name = plain(flop)
     if clock[0] != "port":
         return None
+    if name == spare_enable:
+        return "enable register of the spare flops' clock gate, loads its tied data in every cycle"
+    # An unused spare flop belongs behind the spare clock gate, which passes the clock in shift alone
     if spare == "unused":
-        return "unused spare flop, data tied, clocked every cycle so that it shifts on its chain"
+        return None
     if spare == "used":
         return "spare flop in use by a fix, on the free-running clock"
     if synchronizer.search(name):
@@ -121,6 +126,7 @@ def main():
         chain_clocks = setting(options.settings, "scan_clocks").split()[0::2]
         scan_enable = setting(options.settings, "scan_enable")
         spare = re.compile(setting(options.settings, "spare_pattern"))
+        spare_enable = setting(options.settings, "spare_enable_name")
         design = netlist.load(options.netlist, options.top, options.models)
     except (netlist.NetlistError, OSError, ValueError, re.error) as error:
         sys.exit(f"FAIL {error}")
@@ -182,7 +188,7 @@ def main():
             for row in counts:
                 row[1] += 1
         else:
-            reason = scan_reason(flop, clock, synchronizer, chain_clocks)
+            reason = scan_reason(flop, clock, synchronizer, chain_clocks, spare_enable)
             cell, pins = design.instances[flop]
             spare_text = f"{spare_state} spare, " if spare_state else ""
             if reason is None and netlist.SCAN_FLOP.match(cell):
@@ -202,7 +208,7 @@ def main():
             for row in counts:
                 row[2] += 1
         else:
-            reason = gate_reason(flop, clock, synchronizer, gated_clocks, spare_state)
+            reason = gate_reason(flop, clock, synchronizer, gated_clocks, spare_state, spare_enable)
             if reason is None:
                 spare_text = f"{spare_state} spare, " if spare_state else ""
                 reason = f"unexplained ({spare_text}clock from {clock[0]} {plain(clock[1])})"
