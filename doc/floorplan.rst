@@ -542,8 +542,9 @@ from its nearest node, so a pitch of 200 um gives 141 um. The core (3,145 by 1,5
 such nodes. A node moves to the nearest pair of rows that holds a cluster clear of the pin strips and
 wholly inside or outside a channel fence, and a node within 60 um of another is dropped. That leaves
 122 clusters and 2,196 cells, 2.0% of the placed cells and 1.6% of their area. The median register
-lies 77 um from its nearest cluster. Sixteen registers of lane 9, in the gap between P1 and W3 at
-the north edge, lie up to 199 um from one, and that stays open.
+lies 77 um from its nearest cluster. 35 registers lie over 150 um from one (run r19), the farthest
+of them in lane 14, in the gap between P1 and W3 at the north edge, up to 199 um, and that stays
+open.
 
 Cell budget
 -----------

@@ -6,7 +6,7 @@ range-Doppler FFT engine along its south edge, takes the engine's cubes on a 192
 returns feature records on a 64-bit stream. The host reaches it through a request/acknowledge
 register port on its own 50 MHz clock. The design behind these notes is in the specification, the
 interface document and the floorplan and clocking document. The figures below are those of release
-2.0, whose routed layout is run r18, unless a section names another release.
+2.0, whose routed layout is run r19, unless a section names another release.
 
 Release 2.0
 -----------
@@ -163,7 +163,7 @@ Fill and density
 ----------------
 
 Every gap in the block's rows is filled with the kit's plain filler cells (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 94,697 of them). Decap cells are not used, because they break the kit's rule
+``sg13g2_fill_8``, 95,051 of them). Decap cells are not used, because they break the kit's rule
 M1.b. The block has no metal fill and no fill on any other layer. The kit's density rules were not
 run on the block, since the sign-off's DRC check leaves them out and says so in its note
 ("density was not checked"). The chip's fill step must therefore cover the block's area on every
@@ -194,8 +194,9 @@ against it. The port budgets count from the mean arrival over each clock's regis
 ``make views`` prints for each corner with an ideal edge at the clock pin. The registers behind the
 stream and register ports lie close together, and their spread comes from the port clock report of
 ``make port-clocks``. That report times the slow and fast corners only, with the functional
-constraints and so with the driving cells on the clock pins. Its means are 0.019 to 0.112 ns later
-than the views' means. The block keeps the spread under 0.5 ns.
+constraints and so with the driving cells on the clock pins. Its means are 0.032 to 0.104 ns later
+than the views' means, except for ``clk`` at the fast corner, where the report's mean is 0.008 ns
+earlier. The block keeps the spread under 0.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -208,34 +209,34 @@ than the views' means. The block keeps the spread under 0.5 ns.
      - Spread (ns)
    * - ``clk``
      - Slow
-     - 2.565
-     - 2.513 to 2.862, mean 2.652
-     - 0.349
+     - 2.679
+     - 2.623 to 2.807, mean 2.732
+     - 0.184
    * - ``clk``
      - Typical
-     - 1.608
+     - 1.691
      - Not reported
      -
    * - ``clk``
      - Fast
-     - 1.058
-     - 1.015 to 1.161, mean 1.077
-     - 0.147
+     - 1.135
+     - 1.077 to 1.150, mean 1.127
+     - 0.072
    * - ``reg_clk``
      - Slow
-     - 0.808
-     - 0.909 to 0.931, mean 0.920
-     - 0.022
+     - 0.911
+     - 1.006 to 1.023, mean 1.015
+     - 0.017
    * - ``reg_clk``
      - Typical
-     - 0.512
+     - 0.574
      - Not reported
      -
    * - ``reg_clk``
      - Fast
-     - 0.344
-     - 0.375 to 0.380, mean 0.378
-     - 0.005
+     - 0.382
+     - 0.410 to 0.418, mean 0.414
+     - 0.007
 
 Nearly every stream and register port is registered right behind its pin. Two inputs go further.
 ``s_axis_tdata`` also reaches the intake's ready register through eight levels of logic, and
@@ -300,83 +301,83 @@ Each corner gives the view's worst value, the limit and the margin, in ns.
      - Worst port
    * - Stream in (``s_axis_*``)
      - Setup
-     - 0.135 / 1.071 / +0.936
-     - 0.015 / 2.028 / +2.012
-     - -0.041 / 2.578 / +2.618
-     - ``s_axis_tdata[16]``
+     - 0.080 / 0.957 / +0.877
+     - -0.012 / 1.945 / +1.957
+     - -0.048 / 2.501 / +2.549
+     - ``s_axis_tdata[14]``
    * - Stream in (``s_axis_*``)
      - Hold
-     - 2.001 / 2.515 / +0.514
-     - 1.252 / 1.558 / +0.306
-     - 0.822 / 1.008 / +0.186
-     - ``s_axis_tdata[12]``
+     - 1.972 / 2.629 / +0.657
+     - 1.256 / 1.641 / +0.385
+     - 0.847 / 1.085 / +0.238
+     - ``s_axis_tdata[102]`` (slow), ``s_axis_tdata[1]`` (typical, fast)
    * - ``s_axis_tready``
      - Clock to output, max
-     - 4.153 / 6.201 / +2.047
-     - 2.577 / 5.244 / +2.666
-     - 1.677 / 4.694 / +3.017
+     - 3.993 / 6.315 / +2.322
+     - 2.456 / 5.327 / +2.871
+     - 1.595 / 4.771 / +3.176
      - ``s_axis_tready``
    * - ``s_axis_tready``
      - Clock to output, min
-     - 4.056 / 2.615 / +1.441
-     - 2.514 / 1.658 / +0.856
-     - 1.641 / 1.108 / +0.533
+     - 3.990 / 2.729 / +1.261
+     - 2.454 / 1.741 / +0.713
+     - 1.591 / 1.185 / +0.406
      - ``s_axis_tready``
    * - Stream out (``m_axis_*``)
      - Clock to output, max
-     - 4.256 / 5.401 / +1.145
-     - 2.615 / 4.444 / +1.829
-     - 1.683 / 3.894 / +2.211
-     - ``m_axis_tuser[0]``
+     - 4.351 / 5.515 / +1.164
+     - 2.684 / 4.527 / +1.843
+     - 1.747 / 3.971 / +2.224
+     - ``m_axis_tdata[63]``
    * - Stream out (``m_axis_*``)
      - Clock to output, min
-     - 3.365 / 2.615 / +0.750
-     - 2.113 / 1.658 / +0.455
-     - 1.393 / 1.108 / +0.285
-     - ``m_axis_tdata[33]``
+     - 3.584 / 2.729 / +0.855
+     - 2.244 / 1.741 / +0.503
+     - 1.495 / 1.185 / +0.310
+     - ``m_axis_tdata[1]``
    * - ``m_axis_tready``
      - Setup
-     - -0.008 / 0.271 / +0.279
-     - -0.091 / 1.228 / +1.319
-     - -0.124 / 1.778 / +1.902
+     - -0.824 / 0.157 / +0.981
+     - -0.556 / 1.145 / +1.701
+     - -0.408 / 1.701 / +2.109
      - ``m_axis_tready``
    * - ``m_axis_tready``
      - Hold
-     - 1.481 / 2.515 / +1.034
-     - 0.970 / 1.558 / +0.588
-     - 0.658 / 1.008 / +0.350
+     - 1.977 / 2.629 / +0.652
+     - 1.235 / 1.641 / +0.406
+     - 0.822 / 1.085 / +0.263
      - ``m_axis_tready``
    * - Register port in
      - Setup
-     - 0.033 / 9.592 / +9.559
-     - 0.022 / 9.888 / +9.866
-     - 0.005 / 10.056 / +10.051
-     - ``reg_addr[9]``
+     - -0.051 / 9.489 / +9.540
+     - -0.031 / 9.826 / +9.857
+     - -0.031 / 10.018 / +10.049
+     - ``reg_wdata[8]``
    * - Register port in
      - Hold
-     - 0.363 / 0.758 / +0.395
-     - 0.232 / 0.462 / +0.230
-     - 0.155 / 0.294 / +0.139
-     - ``reg_addr[6]``
+     - 0.459 / 0.861 / +0.402
+     - 0.293 / 0.524 / +0.231
+     - 0.195 / 0.332 / +0.137
+     - ``reg_addr[3]``
    * - Register port out
      - Clock to output, max
-     - 2.312 / 11.208 / +8.896
-     - 1.426 / 10.912 / +9.486
-     - 0.914 / 10.744 / +9.830
-     - ``reg_rdata[18]`` (slow, fast), ``reg_rdata[30]`` (typical)
+     - 1.754 / 11.311 / +9.557
+     - 1.101 / 10.974 / +9.873
+     - 0.729 / 10.782 / +10.053
+     - ``reg_ack``
    * - Register port out
      - Clock to output, min
-     - 1.401 / 0.858 / +0.543
-     - 0.895 / 0.562 / +0.333
-     - 0.602 / 0.394 / +0.208
-     - ``reg_rdata[8]``
+     - 1.514 / 0.961 / +0.553
+     - 0.965 / 0.624 / +0.341
+     - 0.646 / 0.432 / +0.214
+     - ``reg_rdata[12]``
 
-Every port meets its budget at every corner. The smallest margin is the hold of ``reg_addr[6]`` at
-the fast corner (+0.139 ns), followed by the hold of ``s_axis_tdata[12]`` at the fast corner
-(+0.186 ns). Setup and the longest clock-to-output keep at least 0.279 ns, the setup margin of
-``m_axis_tready`` at the slow corner, which the enable of the output unit's front clock gate
-(``u_output.u_front_gate``) sets. The hold margins bound the skew that the chip's own registers on
-these paths may have against the block's mean arrival.
+Every port meets its budget at every corner. The smallest margin is the hold of ``reg_addr[3]`` at
+the fast corner (+0.137 ns), followed by the early clock-to-output of ``reg_rdata[12]`` at the fast
+corner (+0.214 ns). Setup and the longest clock-to-output keep at least 0.877 ns, the setup margin
+of ``s_axis_tdata[14]`` at the slow corner, which the intake's ready register (``u_intake.ready_q``)
+sets. The hold margins bound the skew that the chip's own registers on these paths may have against
+the block's mean arrival.
 
 Two things change these figures in the chip's timer. A timer adds each output pin's own
 capacitance (about 3 fF) to the load, which lengthens clock-to-output by about 0.01 ns. A timer that
@@ -501,9 +502,9 @@ within 24.7 um of its centre. Clusters 0 to 121 run row by row from the south-we
 of 200 um. A cluster whose node fell on a macro, a pin strip or the edge of a channel fence stands
 on the nearest pair of rows that holds it wholly inside or outside the fence, so some clusters sit
 in the memory channels. The median
-register lies 77 um from the nearest cluster (``make spare-report``). Sixteen registers of lane 9,
-in the gap between P1 and W3 at the north edge, lie farther than 150 um from every cluster, up to
-199 um.
+register lies 77 um from the nearest cluster (``make spare-report``). 35 registers lie farther
+than 150 um from every cluster, the farthest of them in lane 14, in the gap between P1 and W3 at
+the north edge, up to 199 um.
 
 The spares take 2,196 cells, 1.8% of the routed cells and 1.5% of their area. Release 2.0 uses none
 of them.
@@ -564,7 +565,7 @@ Every timing view gives the die area as the area of the cell, 5,154,049.958 um2 
 the cell areas instead (4,839,367.19 um2 in run r13 of release 1.1, not logged for release 2.0), and
 ``make views`` replaces it with the area of the routed layout's die box.
 
-The functional view of the slow corner gives ``clk`` a minimum period of 6.799 ns, 0.145 ns under
+The functional view of the slow corner gives ``clk`` a minimum period of 6.802 ns, 0.142 ns under
 its period, which is the worst setup slack of the routed layout at that corner.
 
 The shift views name their libraries ``mdfe_shift_slow``, ``mdfe_shift_typ`` and
@@ -615,56 +616,56 @@ of 30 fF on every output. Each corner gives the view's worst value, the limit an
      - Worst port
    * - ``scan_in[14:0]``
      - Setup
-     - -1.017 / 26.235 / +27.252
-     - -0.713 / 27.192 / +27.905
-     - -0.505 / 27.742 / +28.247
-     - ``scan_in[2]`` (slow), ``scan_in[13]`` (typical, fast)
+     - -0.944 / 26.121 / +27.065
+     - -0.695 / 27.109 / +27.804
+     - -0.527 / 27.665 / +28.192
+     - ``scan_in[1]``
    * - ``scan_in[14:0]``
      - Hold
-     - 1.791 / 2.515 / +0.724
-     - 1.147 / 1.558 / +0.411
-     - 0.767 / 1.008 / +0.241
-     - ``scan_in[14]`` (slow, fast), ``scan_in[6]`` (typical)
+     - 1.949 / 2.629 / +0.680
+     - 1.266 / 1.641 / +0.375
+     - 0.875 / 1.085 / +0.210
+     - ``scan_in[4]``
    * - ``scan_out[14:0]``
      - Clock to output, max
-     - 4.347 / 31.365 / +27.018
-     - 2.666 / 30.408 / +27.742
-     - 1.706 / 29.858 / +28.152
+     - 4.488 / 31.479 / +26.991
+     - 2.790 / 30.491 / +27.701
+     - 1.821 / 29.935 / +28.114
      - ``scan_out[13]``
    * - ``scan_out[14:0]``
      - Clock to output, min
-     - 3.193 / 2.615 / +0.578
-     - 2.018 / 1.658 / +0.360
-     - 1.349 / 1.108 / +0.241
+     - 3.299 / 2.729 / +0.570
+     - 2.098 / 1.741 / +0.357
+     - 1.423 / 1.185 / +0.238
      - ``scan_out[6]``
    * - ``scan_in[15]``
      - Setup
-     - -0.086 / 27.992 / +28.078
-     - -0.055 / 28.288 / +28.343
-     - -0.046 / 28.456 / +28.502
+     - -0.202 / 27.889 / +28.091
+     - -0.127 / 28.226 / +28.353
+     - -0.089 / 28.418 / +28.507
      -
    * - ``scan_in[15]``
      - Hold
-     - 0.340 / 0.758 / +0.418
-     - 0.226 / 0.462 / +0.236
-     - 0.153 / 0.294 / +0.141
+     - 0.464 / 0.861 / +0.397
+     - 0.303 / 0.524 / +0.221
+     - 0.199 / 0.332 / +0.133
      -
    * - ``scan_out[15]``
      - Clock to output, max
-     - 1.924 / 29.608 / +27.684
-     - 1.198 / 29.312 / +28.114
-     - 0.782 / 29.144 / +28.362
+     - 1.924 / 29.711 / +27.787
+     - 1.205 / 29.374 / +28.169
+     - 0.790 / 29.182 / +28.392
      -
    * - ``scan_out[15]``
      - Clock to output, min
-     - 1.859 / 0.858 / +1.001
-     - 1.151 / 0.562 / +0.589
-     - 0.757 / 0.394 / +0.363
+     - 1.870 / 0.961 / +0.909
+     - 1.166 / 0.624 / +0.542
+     - 0.770 / 0.432 / +0.338
      -
 
 Every scan port meets the tester's budget at every corner. Setup and the longest clock-to-output
-keep more than 27 ns, and the hold of ``scan_in[15]`` at the fast corner has the smallest margin
-(+0.141 ns).
+keep more than 26.9 ns, and the hold of ``scan_in[15]`` at the fast corner has the smallest margin
+(+0.133 ns).
 
 Scan enable of the scan switch views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,13 +674,12 @@ The scan switch views (``mdfe_scan_slow``, ``mdfe_scan_typ`` and ``mdfe_scan_fas
 are written from the shift constraints with ``scan_en`` left free and ``test_mode`` still held
 high, so ``scan_en`` has setup and hold arcs to ``clk`` and to ``reg_clk`` for the tester's switch
 between shift and capture. It reaches the scan enables of 18,503 ``clk`` flops, the spare flops
-among them, and 271 ``reg_clk`` flops, and the test enables of 195 clock gates. The gates set the
+among them, and 271 ``reg_clk`` flops, and the test enables of 196 clock gates. The gates set the
 setup arcs, because their clock pins sit early in the tree, and flops set the hold arcs (on ``clk``
-a spare flop). Every other arc equals the shift view's within 0.4 ps (the flops' clock-to-output now
-also takes its arc for a low scan enable), except the late clock-to-output of ``m_axis_tdata[61]``
-at the slow corner, which is 3 ps longer. A chip can therefore read these views in place of the
-shift views. The table gives the view's value, the limit and the margin in ns, found as in "Scan
-ports of the shift views" with the tester's 10 ns outside on each clock.
+the read data flops of ``u_cov_mem_0``). Every other arc equals the shift view's within 0.4 ps (the
+flops' clock-to-output now also takes its arc for a low scan enable). A chip can therefore read
+these views in place of the shift views. The table gives the view's value, the limit and the margin
+in ns, found as in "Scan ports of the shift views" with the tester's 10 ns outside on each clock.
 
 .. list-table::
    :header-rows: 1
@@ -693,28 +693,28 @@ ports of the shift views" with the tester's 10 ns outside on each clock.
      - Set by
    * - ``clk``
      - Setup
-     - 3.577 / 26.235 / +22.658
-     - 2.048 / 27.192 / +25.144
-     - 1.188 / 27.742 / +26.554
-     - Clock gate ``gen_lane[11].u_lane.u_gate_ring``
+     - 2.579 / 26.121 / +23.542
+     - 1.489 / 27.109 / +25.620
+     - 0.870 / 27.665 / +26.795
+     - Clock gate ``u_lane_gate``
    * - ``clk``
      - Hold
-     - 1.494 / 2.515 / +1.021
-     - 1.027 / 1.558 / +0.531
-     - 0.743 / 1.008 / +0.265
-     - Spare flop ``spare_84_flopset``
+     - 1.982 / 2.629 / +0.647
+     - 1.234 / 1.641 / +0.407
+     - 0.808 / 1.085 / +0.277
+     - Flops ``u_cov_mem_0.rdata``
    * - ``reg_clk``
      - Setup
-     - 3.188 / 27.992 / +24.804
-     - 1.892 / 28.288 / +26.396
-     - 1.150 / 28.456 / +27.306
+     - 2.217 / 27.889 / +25.672
+     - 1.333 / 28.226 / +26.893
+     - 0.831 / 28.418 / +27.587
      - Clock gate ``u_regs.u_status_copy_gate``
    * - ``reg_clk``
      - Hold
-     - -0.856 / 0.758 / +1.614
-     - -0.480 / 0.462 / +0.942
-     - -0.285 / 0.294 / +0.579
-     - Flops ``u_regs.rdata_q``
+     - -0.668 / 0.861 / +1.529
+     - -0.379 / 0.524 / +0.903
+     - -0.223 / 0.332 / +0.555
+     - Flop ``u_regs.gen_gain[2].beta_q[2]``
 
 The abstract is a block of 3,185.76 x 1,617.84 um with its origin at the die's south-west corner,
 on the site CoreSite. It contains:
