@@ -205,6 +205,16 @@ Runs
      - 0 (router and deck)
      - 2.21
      - ``r18_closed_144.rst``
+   * - r19
+     - c83630a
+     - Release 2.0: spare flops behind a clock gate, tie cells beside the macro pins, whole sign-off
+     - +0.132 (sign-off)
+     - 0.000
+     - +0.066 (sign-off)
+     - 1,486
+     - 0 (router and deck)
+     - 2.22
+     - ``r19_spare_gate_144.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08

@@ -14,19 +14,19 @@ mdfe,synth_cells,88491
 mdfe,timed_endpoints,80409
 mdfe,wire_length_um,7.24134e+06
 mdfe-144,bench_frame_cycles,74801
-mdfe-144,cell_area_um2,2.21288e+06
+mdfe-144,cell_area_um2,2.21833e+06
 mdfe-144,core_area_um2,4.94614e+06
 mdfe-144,die_area_um2,5.15405e+06
 mdfe-144,excepted_endpoints,4170
 mdfe-144,exceptions,19
-mdfe-144,hold_slack_ns,0.063193
+mdfe-144,hold_slack_ns,0.065703
 mdfe-144,max_delays_ns,66.944
 mdfe-144,period_ns,6.944
-mdfe-144,power_mw,125.482
-mdfe-144,setup_slack_ns,0.09466
+mdfe-144,power_mw,121.401
+mdfe-144,setup_slack_ns,0.131813
 mdfe-144,synth_cells,88819
-mdfe-144,timed_endpoints,80914
-mdfe-144,wire_length_um,7.47388e+06
+mdfe-144,timed_endpoints,80916
+mdfe-144,wire_length_um,7.7189e+06
 mdfe-eco1,bench_frame_cycles,74789
 mdfe-eco1,cell_area_um2,2.16583e+06
 mdfe-eco1,core_area_um2,4.94614e+06
