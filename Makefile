@@ -189,12 +189,12 @@ clean:
 	rm -rf $(BUILD)
 
 # Continuous integration: function checks of sign-off, the project's bench checks, the flow at full size to
-# the GDS, the early sign-off on the placed layout, and the checks of the routed block, each beside its failure run
+# the GDS, the early sign-off, and the checks of the routed block, each beside its failure run
 SIGNOFF_CONFIG := signoff/mdfe-144.toml
 .PHONY: ci ci-function ci-early
 
 ci: check-tools ci-function lockstep lockstep-fails stall-arms-fails record-timing-fails reset-reads-fails mutant-proofs \
-    mutant-proofs-fails place check-floorplan-fails ci-early route gds ci-routed
+    mutant-proofs-fails place check-floorplan-fails route gds ci-early ci-routed
 
 .PHONY: check-tools
 check-tools:
@@ -210,7 +210,10 @@ ci-routed: $(ROUTED_CHECKS) $(addsuffix -fails,$(ROUTED_CHECKS))
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
-ci-early: $(BUILD)/7_detail_place.def
+# The early sign-off (constraints, exceptions, constrained endpoints) reads the routed layout: the spare flops'
+# clock gate gets its enable register only in the last stage, and up to then its enable is tied low, so on the
+# placed layout the spare flops have no clock and the 133 scan inputs behind them no launch (r19's placed layout)
+ci-early: $(BUILD)/final.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/ci-early
 
 # Whole sign-off of the routed block after the project's own checks; SIGNOFF_ARGS=--record writes runs/signoff.csv

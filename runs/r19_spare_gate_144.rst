@@ -150,4 +150,11 @@ Not met or not checked
 * The first global route's overflow (1,486 tracks) is worse than r18's and 1.3's 43.
 * 35 registers lie over 150 um from a spare cluster.
 * The gate's enable register is off the chains, so the gate's enable is not testable by scan.
+* The early sign-off (``signoff run signoff/mdfe-144.toml --early``) on the placed layout
+  ``7_detail_place.def`` fails ``constrained``: 133 endpoints unconstrained in each mode, all scan
+  inputs (``SCD``) behind spare flops. There the gate's enable is still tied low; the timer takes the
+  gated clock as constant in both modes, so the spare flops have no clock and launch nothing. The
+  same early run on the routed layout ``final.def``, with the enable register, passes: lock,
+  constrained (19 of 19), exceptions and sdc, ``SIGNOFF PARTIAL`` as an early run's best verdict.
+  CI runs it on the routed layout.
 * The release run and ``make signoff`` from a clean clone were not run.
