@@ -144,6 +144,32 @@ static drop 0.118%. Coverage is 98.81% of lines and 97.54% of branches, mutants 
    :width: 600
    :alt: Routed layout of run r19
 
+Release run and clean clone
+---------------------------
+
+On the release commit e0de2bb (the design, flow and views of c83630a), the release run
+``signoff run signoff/mdfe-144.toml --release -j 6`` on this build ended after 79 minutes::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      10 of 10 items passed, 9 s
+    PASS  slack        39 of 39 items passed, 1172 s
+    PASS  constrained  19 of 19 items passed, 3607 s
+    PASS  gatesim      24 of 24 items passed, 4354 s
+    PASS  mutants      2 of 2 items passed, 4749 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdfe-144: 31 passed; not applicable: frozen, levels, faults
+
+``make signoff SIGNOFF_ARGS=--release`` in one call from a clean clone of e0de2bb (empty build
+folder, eight threads, beside the release run) rebuilt a routed DEF and netlist equal to this
+build's (SHA-256), and ended after 85 minutes 53 seconds::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdfe-144: 30 passed; not applicable: lock, frozen, levels, faults
+
+The clone had no lock beside it, so its lock check was not applicable. Both give setup +0.131813
+ns, hold +0.065703 ns and 121.40 mW, as the recording run did.
+
 Not met or not checked
 ----------------------
 
@@ -157,4 +183,3 @@ Not met or not checked
   same early run on the routed layout ``final.def``, with the enable register, passes: lock,
   constrained (19 of 19), exceptions and sdc, ``SIGNOFF PARTIAL`` as an early run's best verdict.
   CI runs it on the routed layout.
-* The release run and ``make signoff`` from a clean clone were not run.
