@@ -167,7 +167,14 @@ build's (SHA-256), and ended after 85 minutes 53 seconds::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mdfe-144: 30 passed; not applicable: lock, frozen, levels, faults
 
-The clone had no lock beside it, so its lock check was not applicable. Both give setup +0.131813
+The plain ``make signoff`` (extra DRC rules included) in one call from another clean clone of
+e0de2bb, eight threads, rebuilt the same routed DEF and ended after 2 hours 44 minutes 48 seconds::
+
+    PASS  drc          3 of 3 items passed, 8467 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdfe-144: 30 passed; not applicable: lock, frozen, levels, faults
+
+The clones had no lock beside them, so their lock check was not applicable. Both give setup +0.131813
 ns, hold +0.065703 ns and 121.40 mW, as the recording run did.
 
 Not met or not checked
