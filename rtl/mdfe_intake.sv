@@ -322,6 +322,8 @@ module mdfe_intake #(
   logic         snapshot_taken_q;
   logic         release_item;
   logic         take_item;
+  logic         ahead_ready;
+  logic         ahead_taken_q;
 
   assign move = (landing_count_q == 2'd2) & (~snapshot_valid_q | release_item);
 
@@ -345,7 +347,7 @@ module mdfe_intake #(
       snapshot_taken_q <= 1'b0;
     end else if (move) begin
       snapshot_valid_q <= 1'b1;
-      snapshot_taken_q <= 1'b0;
+      snapshot_taken_q <= ahead_taken_q | (take_item & ahead_ready);
     end else if (release_item) begin
       snapshot_valid_q <= 1'b0;
       snapshot_taken_q <= 1'b0;
@@ -411,7 +413,10 @@ module mdfe_intake #(
   logic                  writeback_start_q;
 
   logic                  head_ready;
+  logic                  head_row;
+  logic [12:0]           head_meta;
   logic                  head_first;
+  logic                  snapshot_first;
   logic                  pipeline_idle;
   logic                  quiet;
   logic                  cube_ended;
@@ -427,8 +432,12 @@ module mdfe_intake #(
   logic                  continue_cell;
   logic                  issue_op;
 
-  assign head_ready = snapshot_valid_q & ~snapshot_taken_q;
-  assign head_first = ~snapshot_row_q & (snapshot_meta_q == 13'd0);
+  // With fewer than 16 lanes the next cell may start from the landing buffer (see the group loads below)
+  assign head_ready = (snapshot_valid_q & ~snapshot_taken_q) | ahead_ready;
+  assign head_row = snapshot_row_q & ~ahead_ready;
+  assign head_meta = ahead_ready ? landing_meta_q : snapshot_meta_q;
+  assign head_first = ~head_row & (head_meta == 13'd0);
+  assign snapshot_first = ~snapshot_row_q & (snapshot_meta_q == 13'd0);
 
   assign pipeline_idle = ~s1_valid_q & ~s1_row_q & ~s2_valid_q & ~s3_valid_q & ~s4_valid_q & ~s5_valid_q &
                          ~writeback_start_q & ~beam_busy;
@@ -437,7 +446,7 @@ module mdfe_intake #(
   // A cube ends without its last cell when the next item is not one of its cells, or when nothing
   // more of it is on the way
   assign cube_ended = cube_open_q & ~cell_busy_q &
-                      ((head_ready & (snapshot_row_q | head_first)) |
+                      ((snapshot_valid_q & ~snapshot_taken_q & (snapshot_row_q | snapshot_first)) |
                        (~snapshot_valid_q & (landing_count_q != 2'd2) & ~beat_high_q & (mode_q != MODE_CUBE)));
 
   assign boundary = quiet & ~cube_open_q;
@@ -454,9 +463,9 @@ module mdfe_intake #(
   // first, because BIST needs the intake empty.
   assign readout_waiting = boundary_req_readout & ~boundary_req_bist;
 
-  assign start_cell = issue_open & ~cell_busy_q & head_ready & ~snapshot_row_q &
+  assign start_cell = issue_open & ~cell_busy_q & head_ready & ~head_row &
                       (~head_first | (quiet & ~readout_waiting));
-  assign start_row = issue_open & ~cell_busy_q & head_ready & snapshot_row_q;
+  assign start_row = issue_open & ~cell_busy_q & head_ready & head_row;
 
   // The write-back reads the rings, so no covariance operation may reach them before it ends
   assign cov_hold = row_end_pending_q | writeback_start_q | cov_busy;
@@ -477,7 +486,7 @@ module mdfe_intake #(
   logic        op_load_rotator;
   logic        op_release;
 
-  assign op_cell = start_cell ? snapshot_meta_q : cell_q;
+  assign op_cell = start_cell ? head_meta : cell_q;
   assign group_last = (group_q == GROUP_BITS'(GROUPS - 1));
   assign cell_has_cov = (op_cell[2:0] == 3'd0);
   assign beam_done = ~phase_cov_q & (zone_q == 3'd7) & group_last;
@@ -491,10 +500,31 @@ module mdfe_intake #(
     assign op_load_recode = start_cell;
     assign op_load_rotator = start_cell;
     assign op_release = start_cell;
+    assign ahead_ready = 1'b0;
+    assign ahead_taken_q = 1'b0;
   end else begin : g_group_load
     assign op_load_recode = ~phase_cov_q | (diagonal_q == 4'd0);
     assign op_load_rotator = phase_cov_q & (diagonal_q == 4'd0);
     assign op_release = cell_has_cov ? (phase_cov_q & (diagonal_q == 4'd0) & group_last) : beam_done;
+
+    // A cell without covariance holds the snapshot buffer until its last operation has loaded the lanes
+    // in S2. Once that operation has issued, the next cell may start from the landing buffer, because
+    // its own first load reaches S2 one advancing cycle later, after the hand-over. Waiting for the
+    // buffer would cost two cycles a cell. Weight rows still wait, as they are written from the
+    // snapshot buffer in S1.
+    assign ahead_ready = snapshot_valid_q & snapshot_taken_q & ~snapshot_row_q & ~ahead_taken_q &
+                         ((s1_valid_q & s1_release_q) | (s2_valid_q & s2_release_q)) &
+                         (landing_count_q == 2'd2) & ~landing_row_q;
+
+    always_ff @(posedge unit_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        ahead_taken_q <= 1'b0;
+      end else if (move) begin
+        ahead_taken_q <= 1'b0;
+      end else if (take_item & ahead_ready) begin
+        ahead_taken_q <= 1'b1;
+      end
+    end
 
     // Beam operations run through the groups of a zone, covariance passes through nine diagonals
     always_ff @(posedge unit_clk or negedge core_rst_n) begin
