@@ -615,6 +615,9 @@ fourth row runs during the drain and adds nothing.
      - 300,258
 
 At L = 16 the sum is 76,002 cycles, which the specification rounds to 76,000. The budget is
-measured by the workload run of the testbench from the first beat of one frame to the first beat of
-the next, and its figure is recorded in runs/. The source delivers a cube's 16,384 beats far faster
+measured by the rate run of the testbench (``make lane-rates``) at 4, 8 and 16 lanes, from the first
+beat of one frame to the first beat of the next with cubes back to back, and its figures are
+recorded in runs/. The first frame from idle is shorter than the later ones, because a later cube's
+first beat is taken while the cube before it is worked, and its first cell then waits at the frame
+boundary for the drain. The workload run of the sign-off's bench gives the first frame from idle. The source delivers a cube's 16,384 beats far faster
 than the block works them, and ``s_axis_tready`` is low for most of a frame.

@@ -26,7 +26,8 @@ Release 2.0 is the 144 MHz speed grade of the block. For the chip, these things 
 The ports, the pin places and layers, the outline, the metal layers that the block uses, its
 supply pins, the function and the register map are those of release 1.3. The RTL carries the status
 fixes of releases 1.2 and 1.3, so the register port behaves as in 1.3 (specification, section "RTL
-freeze"), and the frame still takes at most 76,000 cycles (74,801 in the bench at 6.944 ns).
+freeze"), and the frame still takes at most 76,000 cycles. With cubes back to back every frame after
+the first takes 75,333 cycles, and the first from idle 74,789 (rate run of ``make lane-rates``).
 
 Outline
 -------
@@ -464,7 +465,9 @@ The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains
 clocked by ``clk`` and hold 18,503 flops, from 1,192 to 1,485 a chain, the 244 spare flops among
 them. Chain 15 is clocked by ``reg_clk`` and holds 271 flops. ``scan_en`` selects shift, and
 ``test_mode`` bypasses the reset synchronizers and holds BIST off. The tester's inputs and outputs
-are timed at 10 ns, a quarter of the 40 ns shift period.
+are timed at 10 ns, a quarter of the 40 ns shift period. In capture, ``clk`` and ``reg_clk`` must be
+pulsed in separate cycles, or the captures across the two clocks must be masked, because no mode
+times the paths between them.
 
 A unit gate clocks only leaf gates and control registers whose own loads it covers, so a stuck-at-1
 fault on a unit gate's enable, or on one input of the OR that forms it, changes nothing that a

@@ -193,7 +193,10 @@ in the high half. Weight rows use the same layout, with lane ``i`` in place of c
      - Start address ``a0 = 8*r + z`` (range bin, zone)
    * - 0 (header)
      - 18:9
-     - Row count ``N``, 1 to 512
+     - Row count ``N``, 1 to 512. Counts above 512 must not be sent.
+   * - 0 (header)
+     - 191:19
+     - Ignored
    * - ``2j+1``, ``2j+2``
      - all
      - Row ``j``: weights of lanes 0 to 7, then 8 to 15, for address ``(a0 + j) mod 512``
@@ -214,8 +217,10 @@ Malformed input is handled as follows. Each case sets a sticky flag in ``STATUS`
      - ``stray_beat``
    * - ``tlast`` before the last beat of a cube
      - The cube ends there and its frame is aborted: no drain, no history, no records, and the
-       frame number does not advance. Cells already issued still update the profiles and covariance
-       accumulators, which the next frame overwrites. Covariance rows that were completed are kept.
+       frame number does not advance. A cell whose second beat carries the early ``tlast`` is
+       complete, and is worked like the cells before it. The complete cells still update the
+       profiles and covariance accumulators, which the next frame overwrites, and a covariance row
+       that they complete is written.
      - ``cube_truncated``
    * - No ``tlast`` on the last beat of a cube
      - The cube ends there with normal results. Following beats are parsed as new starts.
@@ -326,14 +331,18 @@ Register port
 -------------
 
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them until it
-sees ``reg_ack`` high. ``reg_ack`` is high for exactly one cycle, and ``reg_rdata`` is valid in that
-cycle. In the next cycle the host may lower ``reg_req`` or present the next access. The port never
-acknowledges in two consecutive cycles, and takes no request while its logic is in reset.
+sees ``reg_ack`` high. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored while ``reg_req`` is
+low. ``reg_ack`` is high for exactly one cycle, and ``reg_rdata`` is valid in that cycle. In the
+next cycle the host may lower ``reg_req`` or present the next access. The port never acknowledges
+in two consecutive cycles, and takes no request while its logic is in reset.
 
-An access normally completes in three ``reg_clk`` cycles. A write to ``COMMAND`` or ``STATUS``
-crosses to the core and completes when the core has taken it, in at most 8 ``reg_clk`` cycles. A
-write to a configuration register while an apply is crossing to the core waits until the crossing
-ends, which adds at most 8 ``reg_clk`` cycles. Unmapped addresses read as zero and ignore writes, and are acknowledged normally.
+An access normally completes in three ``reg_clk`` cycles, counted from the first cycle with
+``reg_req`` high to the cycle with ``reg_ack`` high, both included. A write to ``COMMAND`` or
+``STATUS`` that crosses to the core completes when the core has taken it, in at most 8 ``reg_clk``
+cycles counted the same way. A ``STATUS`` write while the core is in reset is acknowledged in the
+normal time. It clears bit 8 if asked, and sets no flag. A write to a configuration register while
+an apply is crossing to the core waits until the crossing ends, which adds at most 8 ``reg_clk``
+cycles. Unmapped addresses read as zero and ignore writes, and are acknowledged normally.
 
 A ``STATUS`` read after a reset may wait for the first status copy (section "Registers"). It
 completes at most 20 ``reg_clk`` cycles after both reset pins are high and ``core_reset`` has
@@ -406,7 +415,8 @@ the apply command loads from the shadow.
      - The core domain is in reset. Live.
    * - 1
      - ``command_busy``
-     - A command is crossing to the core. Live.
+     - High from a ``COMMAND`` or ``STATUS`` write that crosses to the core until its handshake has
+       returned, up to 4 ``reg_clk`` cycles after the acknowledge. Live.
    * - 2
      - ``apply_pending``
      - An applied configuration waits for the next frame start. Live.
@@ -415,16 +425,21 @@ the apply command loads from the shadow.
      - A readout is queued or running. Live.
    * - 4
      - ``frame_active``
-     - A cube has started and its records are not yet complete. Live.
+     - High from the issue of a cube's first cell (frame start) until its last record word enters
+       the record FIFO, or until the cube ends truncated. Live.
    * - 5
      - ``bist_active``
      - BIST is waiting or running. Live.
    * - 6
      - ``weights_invalid``
-     - The weights were cleared by a core reset or BIST and no weight packet has completed since. Live.
+     - The weights were cleared by a core reset or BIST and no weight packet has completed since. A
+       packet completes when its ``N``-th row has arrived, with or without ``tlast``. A packet cut
+       short by ``tlast`` does not complete. Live.
    * - 8
      - ``command_dropped``
-     - A command was lost to a reset of either domain, or was written while the core was in reset. Sticky.
+     - A command was crossing to the core when the core reset hit it, or was written while the
+       core was in reset. Readouts queued in the core and a staged apply that ``rst_n`` clears do
+       not set it. Sticky.
    * - 9
      - ``cube_truncated``
      - Sticky.
@@ -448,11 +463,11 @@ the apply command loads from the shadow.
      - Frames completed since the core reset, modulo 65,536. Live.
 
 Live bits are a copy of the core's state that is renewed every few ``reg_clk`` cycles, so a read
-shows the state of at most 16 ``reg_clk`` cycles earlier. A read that follows the acknowledge of a
-``STATUS`` write or a clear-flags command shows the cleared bits clear, unless the flag's event
-recurred after the write. Sticky bits are cleared by writing 1 to
-them in ``STATUS`` or by the clear-flags command, and by the reset of the domain that holds them
-(bit 8 in the register domain, bits 9 to 14 in the core domain).
+shows the state of at most 16 ``reg_clk`` cycles earlier than the first cycle in which ``reg_req``
+is high. A read that follows the acknowledge of a ``STATUS`` write or a clear-flags command shows
+the cleared bits clear, unless the flag's event recurred after the write. Sticky bits are cleared by
+writing 1 to them in ``STATUS`` or by the clear-flags command, and by the reset of the domain that
+holds them (bit 8 in the register domain, bits 9 to 14 in the core domain).
 
 Either reset also clears the register domain's copy of the core's bits, but a read never shows the
 cleared copy as the core's state. While ``core_reset`` is 0, a read waits until the first copy after
@@ -469,15 +484,18 @@ Commands
 --------
 
 A write to ``COMMAND`` sends the bits that are set to the core in one crossing and is acknowledged
-once the core has taken them, or at once with ``command_dropped`` set if the core is in reset.
+once the core has taken them, or at once with ``command_dropped`` set if the core is in reset. A
+write with bits 3:0 all zero sends nothing, and is acknowledged in the normal time with no flag,
+also while the core is in reset.
 
 * Apply copies the shadow into a staging set in the core when the command arrives. The staging set
   moves into the working set at the next frame start, which is the issue of the first cell of the
   next cube. A second apply before that frame start replaces the staging set.
 * A covariance or history readout is queued, one of each kind, and a request of a kind that is
   already queued is merged with it. A queued readout runs at the next frame boundary: at once if
-  no cube is in progress, else when the cube in progress has been drained. While a readout runs, no
-  new cube is started. Covariance runs before history when both are queued.
+  no cube is in progress, else when the cube in progress has been drained. A cube is in progress
+  from its frame start. While a readout runs, no new cube is started. Covariance runs before history
+  when both are queued.
 * Clear flags clears the sticky bits of both domains.
 
 Where requests meet
@@ -500,7 +518,9 @@ Where requests meet
    * - Readout request against a frame
      - The readout shows the memories as they are at the end of the cube in progress (or at once
        when idle). Its packet may come before or after that cube's feature records; the order is
-       free, and packets are never interleaved.
+       free, and packets are never interleaved. A readout that reaches the core before a cube's
+       frame start runs before that cube. If BIST is waiting too, that cube goes first, and the
+       readout runs after BIST.
    * - Weight load against a cube
      - Stream order decides: a row applies to every cell after it in the stream.
    * - BIST request against traffic
@@ -546,8 +566,9 @@ BIST and test mode
 A rising edge of ``bist_start``, after synchronization, requests one BIST run. The request stands
 even if ``bist_start`` falls before BIST begins: the run still takes place and clears the memories,
 and ``bist_done`` is then high for one cycle at its end. While ``bist_start`` stays high,
-``bist_done`` and ``bist_fail`` stay valid after the run, and both fall when ``bist_start`` falls. A
-new run needs ``bist_start`` low and then high again.
+``bist_done`` and ``bist_fail`` stay valid after the run, and both fall when ``bist_start`` falls.
+Without a core reset, a new run needs ``bist_start`` low and then high again. A core reset returns
+BIST to idle, and a ``bist_start`` that is high when ``rst_n`` ends requests a new run.
 
 With ``test_mode`` high and ``scan_en`` low the block works as in functional mode, except that the
 resets act without their synchronizers and no BIST request is taken. The status copy is then reset

@@ -225,10 +225,14 @@ memories are read at ``8r + z`` and every lane multiplies its channel by its zon
 covariance cycle ``k`` (0 to 8) the rotator, loaded with the snapshot at the start of the cell, has
 shifted by ``k`` lanes, so lane ``i`` multiplies ``x[i]`` by ``conj(x[(i + k) mod 16])``. With fewer
 lanes, lane ``i`` handles channels ``i``, ``i + L``, and so on, one group per cycle, and the tree adds
-the groups of one zone before it passes the beam on. The intake issues cells and weight-row writes
+the groups of one zone before it passes the beam on. Each beam cycle then loads its group from the
+snapshot buffer, so a cell without covariance frees the buffer only with its last beam cycle. The
+next cell is issued from the landing buffer in the cycle after that one, because its own first load
+comes a cycle after the buffer has taken it over. The intake issues cells and weight-row writes
 in stream order. It issues the first cell of a cube only when the pipeline, the profile drain and
 the covariance write-back are idle and no readout or BIST holds the boundary. That cycle is the
-frame start.
+frame start. While a readout or BIST holds the frame boundary, the intake issues nothing, weight rows
+included.
 
 Record timing
 ~~~~~~~~~~~~~
@@ -242,12 +246,15 @@ stall register then holds every stage.
 
 The last cell reaches the issue side three clock cycles after its last beat, whether the block
 stalls or not, because the capture side does not wait for the stall. It is issued in the first
-advancing cycle from then on, provided the cell before it is done, which takes 8 advancing cycles
-from that cell's own issue (section "Issue sequence"). When the stream runs ahead of the issue, the
-intake holds up to two cells, and the last cell then waits for the cells in front of it. With a
-stream that keeps pace with the issue, for example, the last beat comes 11 cycles before the issue.
+advancing cycle from then on, provided the cell before it is done, which takes ``128 / L`` advancing
+cycles from that cell's own issue (section "Issue sequence"). With fewer than 16 lanes it is issued
+from the landing buffer a cycle earlier when the cell before it issues its last beam cycle one or two
+cycles after the last beat. When the stream runs ahead of the issue, the intake holds up to two
+cells, and the last cell then waits for the cells in front of it. At L = 16 with a stream that keeps
+pace with the issue, for example, the last beat comes 11 cycles before the issue.
 
-Counted from the issue of the last cell, the steps are these:
+The table gives the steps at L = 16, counted from the issue of the last cell. With fewer than 16
+lanes, every step of the table comes ``128 / L - 8`` cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -571,5 +578,10 @@ Release 2.0 changes the RTL at commit 3413069, where both patches of ``eco/`` ar
 release 1.3, and every other unit is as in 1.1. The reason is the 144 MHz speed grade, which needs a
 new layout from synthesis on, so the two fixes go into the RTL instead of being carried from layout
 to layout as engineering change orders. The function is that of release 1.3. The bench passes
-at 6.944 ns with 74,801 cycles a frame, and the lockstep bench, whose reference now carries the
-same two fixes, finds no mismatch in its 13 runs.
+at 6.944 ns with 74,801 cycles for its first frame from idle, and the lockstep bench, whose
+reference now carries the same two fixes, finds no mismatch in its 13 runs.
+
+The intake changed at commit 10cb762 for lane counts below 16, where a cell without covariance took
+two cycles more than ``128 / L`` and back-to-back frames missed the budget (run r20). Its logic at
+L = 16 is unchanged. Synthesis gives the same netlist as for release 2.0, and the routed netlist of
+release 2.0 is proved equal to the RTL, so the layout of release 2.0 stands.
