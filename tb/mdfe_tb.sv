@@ -1724,9 +1724,12 @@ module mdfe_tb;
         spacing = int'(handshake[n + 1] - handshake[n]);
         if (spacing < plain[0]) plain[0] = spacing;
         if (spacing > plain[1]) plain[1] = spacing;
-        if (spacing != CELL_CYCLES && plain_off++ < 4)
-          fail($sformatf("cube %0d: cells %0d and %0d taken %0d cycles apart, specification %0d", k, n, n + 1,
-                         spacing, CELL_CYCLES));
+        if (spacing != CELL_CYCLES) begin
+          if (plain_off < 4)
+            fail($sformatf("cube %0d: cells %0d and %0d taken %0d cycles apart, specification %0d", k, n, n + 1,
+                           spacing, CELL_CYCLES));
+          plain_off++;
+        end
       end
 
       // Groups of eight cells, the covariance cell c last but one, less seven cells as timed in the group
@@ -1740,9 +1743,12 @@ module mdfe_tb;
         end
         if (cycles < covariance[0]) covariance[0] = cycles;
         if (cycles > covariance[1]) covariance[1] = cycles;
-        if (cycles != COVARIANCE_CYCLES && covariance_off++ < 4)
-          fail($sformatf("cube %0d: covariance cell %0d took %0d cycles, specification %0d", k, c, cycles,
-                         COVARIANCE_CYCLES));
+        if (cycles != COVARIANCE_CYCLES) begin
+          if (covariance_off < 4)
+            fail($sformatf("cube %0d: covariance cell %0d took %0d cycles, specification %0d", k, c, cycles,
+                           COVARIANCE_CYCLES));
+          covariance_off++;
+        end
       end
 
       // Range bins 1 to 62 but those behind a write-back
@@ -1752,8 +1758,10 @@ module mdfe_tb;
         span = int'(handshake[DOPPLERS * (r + 1) + 2] - handshake[DOPPLERS * r + 2]);
         if (span < bin_span[0]) bin_span[0] = span;
         if (span > bin_span[1]) bin_span[1] = span;
-        if (span != BIN_CYCLES && bins_off++ < 4)
-          fail($sformatf("cube %0d range bin %0d: %0d cycles, specification %0d", k, r, span, BIN_CYCLES));
+        if (span != BIN_CYCLES) begin
+          if (bins_off < 4) fail($sformatf("cube %0d range bin %0d: %0d cycles, specification %0d", k, r, span, BIN_CYCLES));
+          bins_off++;
+        end
       end
     end
     $display("FIGURE lanes %0d", DUT_LANES);
