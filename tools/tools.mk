@@ -31,6 +31,10 @@ simulate_activity = ( $(SIMULATE) -nospecify --threads 4 --build-threads 4 --see
 # Commands above that CI expects on the machine
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck openroad klayout
 
+# $(call simulate_top,TOP,ARGUMENTS): a run of the bench top TOP at the bench's timescale, timing off, on two threads
+simulate_top = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps \
+    --top $(1) $(2)
+
 # $(call simulate_bench,ARGUMENTS): a run of mdfe_tb at the bench's timescale, timing off, on two threads
 simulate_bench = $(SIMULATE) -nospecify --threads 2 --build-threads 2 --seed 1 +define+FUNCTIONAL --timescale 1ns/1ps \
     --top mdfe_tb $(1)
