@@ -402,6 +402,7 @@ module mdfe_intake #(
   logic                  s1_row_q;
   logic                  s1_first_q;
   logic                  s1_packet_last_q;
+  logic                  s1_release_q;
   logic                  s2_valid_q;
   logic                  s2_release_q;
   logic                  s3_valid_q;
@@ -682,7 +683,6 @@ module mdfe_intake #(
 
   logic                  s1_clk;
   logic                  s1_cov_q;
-  logic                  s1_release_q;
   logic [2:0]            s1_zone_q;
   logic [12:0]           s1_cell_q;
   logic                  s1_row_end_q;

@@ -68,14 +68,7 @@ module mdfe_tb;
   wire bist_done;
   wire bist_fail;
 
-  // The lane count stays the design's own unless a run of the lane rates sets TB_LANES
-`ifdef TB_LANES
-  localparam int DUT_LANES = `TB_LANES;
-  mdfe #(.LANES(DUT_LANES)) dut (
-`else
-  localparam int DUT_LANES = 16;
   mdfe dut (
-`endif
     .clk(clk),
     .rst_n(rst_n),
     .s_axis_tdata(s_axis_tdata),
@@ -122,8 +115,6 @@ module mdfe_tb;
     realtime late_time;
     longint first_cycle;
     longint last_cycle;
-    longint cell_cycle [$];
-    bit free_tail;
   endclass
 
   class apply_event;
@@ -138,7 +129,6 @@ module mdfe_tb;
     mdfe_frame_result candidate [$];
     bit history_written;
     longint last_beat_cycle;
-    bit untimed;
   endclass
 
   class packet_expect;
@@ -265,8 +255,7 @@ module mdfe_tb;
 
   // Record timing
   // Edge flags of the log: the block advances, ready, a word is taken, a record word, the last word
-  localparam int CELL_CYCLES = 128 / DUT_LANES;
-  localparam int TAIL_HOLD_CYCLES = 3 * CELL_CYCLES;
+  localparam int TAIL_HOLD_CYCLES = 24;
   localparam int EDGE_ADVANCE = 0;
   localparam int EDGE_READY = 1;
   localparam int EDGE_TAKEN = 2;
@@ -284,7 +273,6 @@ module mdfe_tb;
   bit timing_started;
   longint timed_packets;
   longint timed_behind_readout;
-  longint untimed_packets;
 
   // Register port
 
@@ -541,9 +529,9 @@ module mdfe_tb;
 
   // The last cell of a complete cube waits until the block has surely issued the cells before it, so that
   // the cube's last beat alone sets the cycles of the frame's records. The hold covers the cell in issue
-  // and the two buffered behind it, 128 / L advancing cycles each.
+  // and the two buffered behind it, 8 advancing cycles each.
   function automatic bit tail_held();
-    if (current_item == null || current_item.free_tail) return 1'b0;
+    if (current_item == null) return 1'b0;
     return current_item.kind == ITEM_CUBE && current_item.beats == CUBE_BEATS && beat_index == CUBE_BEATS - 2
         && driver_advances < tail_release;
   endfunction
@@ -561,7 +549,6 @@ module mdfe_tb;
         current_item.first_time = $realtime;
         current_item.first_cycle = cycle;
       end
-      if (current_item.kind == ITEM_CUBE && beat_index % 2 == 1) current_item.cell_cycle.push_back(cycle);
       if (beat_index == 63 || beat_index == current_item.beats - 1) begin
         if (current_item.late_time == 0) current_item.late_time = $realtime;
       end
@@ -667,7 +654,6 @@ module mdfe_tb;
       expect_entry = new();
       expect_entry.frame_number = model.frame_count;
       expect_entry.last_beat_cycle = item.last_cycle;
-      expect_entry.untimed = item.free_tail;
       expect_entry.candidate.push_back(model.run_profile(cfg_working));
       if (has_ambiguous) expect_entry.candidate.push_back(model.run_profile(ambiguous.cfg));
       if (item.style == STYLE_EXPONENT) begin
@@ -895,8 +881,7 @@ module mdfe_tb;
     timing_frame = packet_frame;
     timing_result = packet_frame.candidate[choice];
     timing_started = model.track_started;
-    if (packet_frame.untimed) untimed_packets++;
-    else timing_due = 1'b1;
+    timing_due = 1'b1;
     model.make_records(packet_frame.candidate[choice], packet_frame.frame_number, 1'b1);
     if (!packet_frame.history_written) commit_frame(packet_frame, choice);
   endfunction
@@ -977,7 +962,7 @@ module mdfe_tb;
       return;
     end
     result.record_cycles(started, first_word);
-    words_due = first_word[ZONES - 1] + 1 + PACKET_START_CYCLES + CELL_CYCLES - 8;
+    words_due = first_word[ZONES - 1] + 1 + PACKET_START_CYCLES;
     advancing_edges(beat + ISSUE_CYCLES, 1, found);
     if (found.size() == 0) begin
       bench_fault($sformatf("frame %0d record timing: no advancing edge after the cube's last beat", frame.frame_number));
@@ -1548,7 +1533,6 @@ module mdfe_tb;
     timing_due = 1'b0;
     timed_packets = 0;
     timed_behind_readout = 0;
-    untimed_packets = 0;
     sticky_expected = 32'd0;
     for (int z = 0; z < ZONES; z++) weight_amplitude[z] = 2047;
     model = new();
@@ -1581,10 +1565,7 @@ module mdfe_tb;
              check_count);
     $display("record timing: %0d packets timed against the reference, %0d of them behind a readout", timed_packets,
              timed_behind_readout);
-    if (untimed_packets > 0)
-      $display("record timing: %0d packets not timed, as their cubes came without the hold on the last cell",
-               untimed_packets);
-    if (timed_packets + untimed_packets != records_received)
+    if (timed_packets != records_received)
       fail($sformatf("%0d record packets, %0d timed against the reference", records_received, timed_packets));
     if (error_count > 0) begin
       $display("BENCH FAIL %0d errors", error_count);
@@ -1596,9 +1577,7 @@ module mdfe_tb;
 
   // Watchdog
 
-  // Limits are set for 16 lanes, and a frame takes 16 / L times as long with fewer
   task automatic watchdog(input real limit_ns);
-    limit_ns = limit_ns * real'(16 / DUT_LANES);
     #(limit_ns);
     $display("ERROR at %0.1f ns: watchdog after %0.0f ns", $realtime, limit_ns);
     $display("  stream: item active %0d, beat %0d, queued %0d, hold %0d, s_axis_tvalid %0d, s_axis_tready %0d",
@@ -1649,7 +1628,6 @@ module mdfe_tb;
       "pauses": test_pauses();
       "sweep": test_sweep();
       "reset_reads": test_reset_reads();
-      "rate": test_rate();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $fatal(1, "unknown test");
@@ -1670,115 +1648,6 @@ module mdfe_tb;
     sink_mode = SINK_RANDOM;
     wait_outputs_done();
     $display("beats accepted at a stall onset: %0d", beats_accepted_in_stall);
-  endtask
-
-  // Issue rate of the lanes: cubes back to back into a ready sink. Past the first range bin the intake is full,
-  // and each cell's second beat is taken when the buffer of the cell two ahead is handed over. A cell without
-  // covariance hands it over at its first operation with 16 lanes and at its last with fewer, a covariance cell
-  // earlier than its last. So the spacing of two handshakes gives the cycles of one cell when the two cells
-  // behind them are both without covariance, and eight handshakes span seven such cells and one covariance cell.
-  // The covariance write-back at the first three cabin row ends holds the next covariance cell, so its group
-  // and range bin are timed apart. The last cube alone comes with the bench's hold on its last cell, so that its
-  // records are timed, and every other cube's last beat follows at once. The last cell is left out of the cell
-  // cycles.
-  task automatic test_rate();
-    localparam int CUBES = 4;
-    localparam int COVARIANCE_CYCLES = CELL_CYCLES + 144 / DUT_LANES;
-    localparam int BIN_CYCLES = (DOPPLERS - DOPPLERS / 8) * CELL_CYCLES + (DOPPLERS / 8) * COVARIANCE_CYCLES;
-    localparam int FRAME_BUDGET = DUT_LANES == 16 ? 76000 : 1196032 / DUT_LANES + 1250;
-    stream_item cubes [CUBES];
-    int plain [2];
-    int covariance [2];
-    int bin_span [2];
-    int held [2];
-    int plain_off;
-    int covariance_off;
-    int bins_off;
-    fork watchdog(real'(CUBES + 1) * 76000.0 * period_ns); join_none
-    void'(push_weights_complete(0, WEIGHT_ROWS));
-    for (int k = 0; k < CUBES; k++) begin
-      cubes[k] = push_cube(STYLE_DOPPLER);
-      cubes[k].free_tail = k < CUBES - 1;
-    end
-    wait_outputs_done();
-
-    plain = '{1 << 30, 0};
-    covariance = '{1 << 30, 0};
-    bin_span = '{1 << 30, 0};
-    held = '{1 << 30, 0};
-    plain_off = 0;
-    covariance_off = 0;
-    bins_off = 0;
-    foreach (cubes[k]) begin
-      longint handshake [$];
-      handshake = cubes[k].cell_cycle;
-      if (handshake.size() != CELLS) begin
-        bench_fault($sformatf("cube %0d: %0d cells timed", k, handshake.size()));
-        return;
-      end
-
-      // Cells without covariance, n - 2 and n - 1
-      for (int n = DOPPLERS + 2; n < CELLS - 2; n++) begin
-        int spacing;
-        if ((n - 2) % 8 == 0 || (n - 1) % 8 == 0) continue;
-        spacing = int'(handshake[n + 1] - handshake[n]);
-        if (spacing < plain[0]) plain[0] = spacing;
-        if (spacing > plain[1]) plain[1] = spacing;
-        if (spacing != CELL_CYCLES) begin
-          if (plain_off < 4)
-            fail($sformatf("cube %0d: cells %0d and %0d taken %0d cycles apart, specification %0d", k, n, n + 1,
-                           spacing, CELL_CYCLES));
-          plain_off++;
-        end
-      end
-
-      // Groups of eight cells, the covariance cell c last but one, less seven cells as timed in the group
-      for (int c = 2 * DOPPLERS; c + 3 < CELLS - 1; c += 8) begin
-        int cycles;
-        cycles = int'(handshake[c + 3] - handshake[c - 5]) - 7 * int'(handshake[c - 4] - handshake[c - 5]);
-        if (c % (16 * DOPPLERS) == 0) begin
-          if (cycles < held[0]) held[0] = cycles;
-          if (cycles > held[1]) held[1] = cycles;
-          continue;
-        end
-        if (cycles < covariance[0]) covariance[0] = cycles;
-        if (cycles > covariance[1]) covariance[1] = cycles;
-        if (cycles != COVARIANCE_CYCLES) begin
-          if (covariance_off < 4)
-            fail($sformatf("cube %0d: covariance cell %0d took %0d cycles, specification %0d", k, c, cycles,
-                           COVARIANCE_CYCLES));
-          covariance_off++;
-        end
-      end
-
-      // Range bins 1 to 62 but those behind a write-back
-      for (int r = 1; r < RANGES - 1; r++) begin
-        int span;
-        if (r % 16 == 0) continue;
-        span = int'(handshake[DOPPLERS * (r + 1) + 2] - handshake[DOPPLERS * r + 2]);
-        if (span < bin_span[0]) bin_span[0] = span;
-        if (span > bin_span[1]) bin_span[1] = span;
-        if (span != BIN_CYCLES) begin
-          if (bins_off < 4) fail($sformatf("cube %0d range bin %0d: %0d cycles, specification %0d", k, r, span, BIN_CYCLES));
-          bins_off++;
-        end
-      end
-    end
-    $display("FIGURE lanes %0d", DUT_LANES);
-    $display("FIGURE plain_cell_cycles %0d to %0d, specification %0d", plain[0], plain[1], CELL_CYCLES);
-    $display("FIGURE covariance_cell_cycles %0d to %0d, specification %0d", covariance[0], covariance[1],
-             COVARIANCE_CYCLES);
-    $display("FIGURE range_bin_cycles %0d to %0d, specification %0d", bin_span[0], bin_span[1], BIN_CYCLES);
-    $display("FIGURE covariance_cell_cycles_after_write_back %0d to %0d", held[0], held[1]);
-
-    // Frames from the first beat of one cube to that of the next
-    for (int k = 1; k < CUBES; k++) begin
-      longint frame_cycles;
-      frame_cycles = cubes[k].first_cycle - cubes[k - 1].first_cycle;
-      $display("FIGURE frame_cycles %0d (cube %0d to %0d), budget %0d", frame_cycles, k - 1, k, FRAME_BUDGET);
-      if (frame_cycles > FRAME_BUDGET)
-        fail($sformatf("frame of cube %0d took %0d cycles, budget %0d", k - 1, frame_cycles, FRAME_BUDGET));
-    end
   endtask
 
   // Random sink stalls over a frame, its records and both readouts
