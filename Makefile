@@ -193,8 +193,8 @@ clean:
 SIGNOFF_CONFIG := signoff/mdfe-144.toml
 .PHONY: ci ci-function ci-early
 
-ci: check-tools ci-function lockstep lockstep-fails lane-rates lane-rates-fails stall-arms-fails record-timing-fails \
-    reset-reads-fails mutant-proofs \
+ci: check-tools ci-function lockstep lockstep-fails lane-rates lane-rates-fails truncation truncation-fails \
+    stall-arms-fails record-timing-fails reset-reads-fails mutant-proofs \
     mutant-proofs-fails place check-floorplan-fails route gds ci-early ci-routed
 
 .PHONY: check-tools
@@ -225,4 +225,4 @@ signoff: gds check-floorplan ci-routed views
 # Equivalence, gate-level simulation and port clock reports, after the paths above
 include make/equivalence.mk make/gatesim.mk make/reports.mk make/macro_loads.mk make/records.mk make/views.mk make/power.mk make/mutant_proofs.mk \
     make/lockstep.mk
-include make/reset_structure.mk make/lane_rates.mk
+include make/reset_structure.mk make/lane_rates.mk make/truncation.mk
