@@ -582,6 +582,6 @@ at 6.944 ns with 74,801 cycles for its first frame from idle, and the lockstep b
 reference now carries the same two fixes, finds no mismatch in its 13 runs.
 
 The intake changed at commit 10cb762 for lane counts below 16, where a cell without covariance took
-two cycles more than ``128 / L`` and back-to-back frames missed the budget (run r20). Its logic at
-L = 16 is unchanged. Synthesis gives the same netlist as for release 2.0, and the routed netlist of
+two cycles more than ``128 / L`` and back-to-back frames missed the budget (run r20), and commit
+1ddee55 moved one of its declarations. Its logic at L = 16 is unchanged. Synthesis gives the same netlist as for release 2.0, and the routed netlist of
 release 2.0 is proved equal to the RTL, so the layout of release 2.0 stands.

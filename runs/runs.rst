@@ -215,6 +215,17 @@ Runs
      - 0 (router and deck)
      - 2.22
      - ``r19_spare_gate_144.rst``
+   * - r20
+     - 1ddee55
+     - Intake hand-over below 16 lanes; layout of r19 unchanged, proved equal to the RTL, whole
+       sign-off
+     - +0.132 (sign-off)
+     - 0.000
+     - +0.066 (sign-off)
+     - 1,486 (r19)
+     - 0 (router and deck)
+     - 2.22
+     - ``r20_lane_rates.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
