@@ -615,7 +615,7 @@ fourth row runs during the drain and adds nothing.
      - 300,258
 
 At L = 16 the sum is 76,002 cycles, which the specification rounds to 76,000. The budget is
-measured by the rate run of the testbench (``make lane-rates``) at 4, 8 and 16 lanes, from the first
+measured by the rate bench (``make lane-rates``) at 4, 8 and 16 lanes, from the first
 beat of one frame to the first beat of the next with cubes back to back, and its figures are
 recorded in runs/. The first frame from idle is shorter than the later ones, because a later cube's
 first beat is taken while the cube before it is worked, and its first cell then waits at the frame

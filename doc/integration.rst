@@ -27,7 +27,7 @@ The ports, the pin places and layers, the outline, the metal layers that the blo
 supply pins, the function and the register map are those of release 1.3. The RTL carries the status
 fixes of releases 1.2 and 1.3, so the register port behaves as in 1.3 (specification, section "RTL
 freeze"), and the frame still takes at most 76,000 cycles. With cubes back to back every frame after
-the first takes 75,333 cycles, and the first from idle 74,789 (rate run of ``make lane-rates``).
+the first takes 75,333 cycles, and the first from idle 74,789 (rate bench, ``make lane-rates``).
 
 Outline
 -------
