@@ -115,6 +115,19 @@ Its 14 figures equal those of r19 in ``runs/signoff.csv``: setup +0.131813 ns, h
 control draw. The twelve bench runs took 44 s in all. A first recording run, with the rate run still
 in the sign-off's bench, failed the lock check on that file and was stopped.
 
+The release run ``signoff run signoff/mdfe-144.toml --release -j 6`` on a4f16d2 (the design files
+of 1ddee55, with this build) ended after 38 minutes::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2294 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mdfe-144: 31 passed; not applicable: frozen, levels, faults
+
+``.ci/run`` from a clean clone of e259194, with an empty build folder and an empty ``HOME``, passed
+in 20 minutes (1,176 s). It rebuilt the netlist and the routed DEF of r19 (equal SHA-256), and ran
+the rate and truncation runs with their failure runs.
+
 Not met or not checked
 ----------------------
 
