@@ -247,11 +247,12 @@ stall register then holds every stage.
 The last cell reaches the issue side three clock cycles after its last beat, whether the block
 stalls or not, because the capture side does not wait for the stall. It is issued in the first
 advancing cycle from then on, provided the cell before it is done, which takes ``128 / L`` advancing
-cycles from that cell's own issue (section "Issue sequence"). With fewer than 16 lanes it is issued
-from the landing buffer a cycle earlier when the cell before it issues its last beam cycle one or two
-cycles after the last beat. When the stream runs ahead of the issue, the intake holds up to two
-cells, and the last cell then waits for the cells in front of it. At L = 16 with a stream that keeps
-pace with the issue, for example, the last beat comes 11 cycles before the issue.
+cycles from that cell's own issue (section "Issue sequence"). With fewer than 16 lanes, when the cell
+before it issues its last beam cycle in the cycle of the last beat or in the next one, the last cell
+is issued from the landing buffer in the first advancing cycle from two cycles after its last beat
+on. When the stream runs ahead of the issue, the intake holds up to two cells, and the last cell
+then waits for the cells in front of it. At L = 16 with a stream that keeps pace with the issue, for
+example, the last beat comes 11 cycles before the issue.
 
 The table gives the steps at L = 16, counted from the issue of the last cell. With fewer than 16
 lanes, every step of the table comes ``128 / L - 8`` cycles later.
