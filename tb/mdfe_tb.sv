@@ -2464,6 +2464,8 @@ module mdfe_tb;
     void'(push_weights(10, 6, 8, 7));
     void'(push_weights(20, 0, 3, 2));
     void'(push_weights(30, 4, 9, -1));
+    // A cube cut short with the next cube right behind it must end its frame before that cube starts
+    void'(push_cube_shaped(STYLE_DOPPLER, 1001, 1000));
     void'(push_cube_shaped(STYLE_DOPPLER, CUBE_BEATS, -1));
     void'(push_stray(2));
     void'(push_cube(STYLE_DOPPLER));
