@@ -1,6 +1,6 @@
-# Truncation run: a cube cut short by tlast with the next cube following at once, which the sign-off's bench does
-# not send. It catches the intake mutant that survives the sign-off's mutant check, '~snapshot_row_q' stuck at 0 in
-# the snapshot buffer's first-cell term (tests/mutants/intake_snapshot_first.patch).
+# Truncation run: a cube cut short by tlast with the next cube following at once, whose frame must end
+# before the next cube starts. Its failure run applies the intake mutant '~snapshot_row_q' stuck at 0 in
+# the snapshot buffer's first-cell term (tests/mutants/intake_snapshot_first.patch) and must see the miss.
 
 ifeq ($(value simulate_top),)
 $(error make/truncation.mk runs its bench with simulate_top from tools/tools.mk)
