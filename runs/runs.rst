@@ -226,6 +226,17 @@ Runs
      - 0 (router and deck)
      - 2.22
      - ``r20_lane_rates.rst``
+   * - r21
+     - 246548e
+     - The sign-off's bench with a cut cube and the next cube behind it; layout of r19, whole
+       sign-off, control mutants 20 of 20
+     - +0.132 (sign-off)
+     - 0.000
+     - +0.066 (sign-off)
+     - 1,486 (r19)
+     - 0 (router and deck)
+     - 2.22
+     - ``r21_bench_mutants.rst``
 
 WNS, TNS and hold are at the slow corner with ideal clocks before the clock tree, and hold is before
 hold repair, up to r03; r04 gives extracted timing after routing, with hold at the fast corner. From r08
